@@ -1,0 +1,515 @@
+=====================================
+Die registration voter: specification
+=====================================
+
+The die registration voter aligns each test die of a wafer inspector's swath with
+its three hexagonal neighbours and streams the voted reference and the clipped
+test difference to the defect detector. It runs at 1.35 GHz (``clk``, 740.7 ps)
+on ASAP7 and is built as one top level, ``drv_top``, around four instances
+(``u_stripe0`` to ``u_stripe3``) of one hardened partition, ``drv_stripe``.
+Partition ``u_stripeS`` owns the 256-pixel stripe of swath columns 256S to
+256S + 255.
+
+This document is the reference for the RTL, the reference model in
+``model/`` and the testbench. Port and register tables are in the interface
+document (``doc/interface.rst``). Where the two disagree, this document wins.
+
+Terms
+=====
+
+=================  ==============================================================
+term               meaning
+=================  ==============================================================
+die                one of the four images: test (T) and references 0 to 2 (R0 to R2)
+swath              1024 columns by 16 R lines, R patch rows (1 to 256, ring setting)
+patch row          16 consecutive lines of the swath; row p holds lines 16p to 16p + 15
+patch              one stripe of one patch row: 256 columns by 16 lines
+beat               64 bits of one die stream, eight 8-bit pixels
+quad word          the four dies' beats of one column group, 256 bits
+half               one of the two patch buffers of a partition (row p uses half p mod 2)
+local column       c = x - 256 S inside stripe S
+local line         l = y - 16 p inside patch row p
+=================  ==============================================================
+
+Pixels are unsigned 8-bit. Shifts are signed 8-bit in 1/64 pixel, so the range
+is -2.0 to +1.984 pixels. A positive dx means that the reference pixel matching
+test pixel (x, y) lies at x + dx.
+
+Data flow
+=========
+
+Normal operation
+----------------
+
+The swath buffer controller sends the swath in raster order on four 64-bit
+valid/ready streams, 128 beats a line. Pixel x of a line is in beat x / 8,
+bits [8i+7:8i] with i = x mod 8. The top joins the four streams beat by beat
+and routes each quad word to the partition of its column. A line of a stripe is
+therefore 32 consecutive beats, and stripe 3 always receives the last 32 beats
+of a line.
+
+Before the first beat of each patch row the top reads that row's prior from the
+active position table and sends each partition the search centres derived from
+it. Each partition writes the row into its loading half and correlates it line
+by line, in lock step with the other three. When the last correlation sum of a
+row is in, each partition fits the correlation surfaces, sends the peaks and
+weights to the top, and the top solves one shift per reference from the four
+stripes and the prior. The shift goes back to every partition, which resamples
+its patch with it, votes, and streams the results to the top's packer. The
+packer sends one 128-bit detector beat per cycle, with two pixels from each
+stripe.
+
+The shift of a row is also sent on the ``shift_*`` port as one pulse per row.
+
+Output formats
+--------------
+
+Detector beat n (0 to 127) of swath line y carries swath columns 256S + 2n and
+256S + 2n + 1 in slots 2S and 2S + 1, for S = 0 to 3. Slot j is
+``det_data[16j+15:16j]`` = {difference, reference}, both 8 bits, where the
+reference is the voted (median) resampled reference and the difference is the
+signed, clipped test difference. Lines leave in swath order.
+
+A shift beat is ``shift_data[47:0]`` = {R2 dy, R2 dx, R1 dy, R1 dx, R0 dy,
+R0 dx}, each signed 8 bits in 1/64 pixel. ``shift_valid`` is high for exactly
+one cycle per patch row, in row order, and has no ready. The same 48-bit format
+is used for a prior in the position table and for the solved shift sent to the
+partitions.
+
+Partition
+=========
+
+Bank organization
+-----------------
+
+Each partition holds 16 SRAMs of 256 x 64 bits (``drv_sram_256x64``): four
+banks for each die. A patch of one die is 16 lines of 32 words. Word w of a
+line holds local columns 8w to 8w + 7. Words are placed by
+
+- bank = 2 line[0] + word[0]
+- address = {half, line[3:1], word[4:1]}
+
+so two halves of 16 lines of 32 words fill the four banks exactly. Consecutive
+words of a line alternate between two banks, and the lines above and below use
+the other two.
+
+A bank does one access per cycle. The read data is registered at the macro
+output before the crossbar, because the access takes 218 ps of the 740 ps
+cycle (240 ps with the 10% derate for a typical-only view). Three requesters
+share the banks of each die, in fixed priority:
+
+1. the writer (``drv_bank_writer``), one word a cycle while a line arrives;
+2. the correlation read engine;
+3. the resampling read engine.
+
+Every loser retries the next cycle. Both read engines fetch ahead of the lanes
+into their window registers (``drv_bank_xbar``), so that a lost cycle does not
+stall a lane. With LANES = 2 the writer takes at most one access a cycle on the
+two banks of one line parity, the correlation engine needs 0.75 reads a cycle
+on a reference die and the resampler 0.5; no bank carries more than 0.75
+accesses a cycle on average, and during a write burst each bank of the writer's
+line parity still has half of its cycles free, which is twice what the
+correlation engine needs from it.
+
+Line release
+------------
+
+A half is reused every second patch row, one line at a time. The writer of row
+r may write line L of half r mod 2 (which still holds row r - 2) only when:
+
+- the resampler has finished output line min(L + 2, 15) of row r - 2, and
+- for L = 14 and 15, the resampler has finished output line L - 14 of row r - 1
+  (line 14 and 15 of row r - 2 are lines -2 and -1 of row r - 1).
+
+Until then ``wr_ready`` is low. Because lines are released one at a time, the
+load of row r follows that of row r - 1 without a gap in normal traffic. The
+first two rows after reset find both halves free.
+
+The apron of a line (below) is released together with the line.
+
+Apron
+-----
+
+The resampler of stripe S reads up to two columns beyond its stripe. Each
+partition keeps, for each half, line and reference die, the two columns of each
+neighbouring stripe next to it: local columns 254 and 255 of stripe S - 1 (the
+west apron) and local columns 0 and 1 of stripe S + 1 (the east apron). That is
+2 halves x 16 lines x 2 sides x 3 dies x 2 pixels x 8 bits = 3,072 flip-flops
+(``drv_apron``). The split sends the west apron with word 31 of stripe S - 1
+and the east apron with word 0 of stripe S + 1, on the ``wr_apron_*`` port.
+At the swath's outer edges the split sends the clamped columns instead:
+stripe 0's west apron is two copies of its own column 0, sent with its word 0,
+and stripe 3's east apron two copies of its own column 255 (swath column
+1023), sent with its word 31. Every partition therefore receives both aprons
+of every line, needs no stripe index, and never clamps columns itself. A
+partition counts apron lines per side itself.
+
+Search centres and correlation
+------------------------------
+
+For row p and reference k the top sends the search centre
+(cx_k, cy_k) = ((Px_k + 32) >>> 6, (Py_k + 32) >>> 6), where (Px_k, Py_k) is
+the prior of row p and >>> is an arithmetic shift. This rounds the prior to the
+nearest pixel (halves upward), so centres lie in -2 to +2. The nine
+displacements searched are (dx, dy) = (cx + ox, cy + oy) for ox, oy in
+{-1, 0, +1}, so displacements reach 3 pixels.
+
+The sum set is the same for every displacement and every centre: test pixels
+at local columns 3 to 252 of local lines 3 to 12, N = 2,500 pixels. Every
+reference pixel that a displacement needs then lies inside the same patch, and
+no apron or other half is read by the correlation.
+
+For each reference k and offset o = (ox, oy), each lane accumulates over its
+share of the sum set:
+
+===========  =========================================  ===========
+sum          definition                                 width
+===========  =========================================  ===========
+A_k(o)       sum of t(c, l) r_k(c + dx, l + dy)          30 bits
+B_k(o)       sum of r_k(c + dx, l + dy)                  20 bits
+T            sum of t(c, l)                              20 bits
+===========  =========================================  ===========
+
+Products are 16 bits unsigned. The largest sums are 162,562,500 (A) and
+637,500 (B, T), so no accumulator can overflow. The peak fit adds the lanes'
+sums exactly.
+
+The correlation of test line l uses reference lines l + dy, that is l - 3 to
+l + 3. A line of all four stripes is complete when stripe 3's last beat of that
+line has been accepted, and the split then pulses ``line_go`` to all four
+partitions in the same cycle. Test line l (3 to 12) is correlated after the
+``line_go`` of line l + 3. Correlation runs at LANES pixels a cycle, needs no
+data from another partition and never waits on the banks (the lanes start each
+line a fixed number of cycles after its trigger and the engine's prefetch must
+be ahead; a prefetch underrun is a design error caught by an assertion). So all
+four partitions make their last correlation sum of a row in the same cycle.
+
+The centres of row p + 1 arrive before its first beat, while row p's last
+correlation lines are still running, so a partition keeps the centres of the
+row being loaded apart from those of the row being correlated. With LANES = 1
+the correlator may still be working on row p when row p + 1 starts to load; it
+then keeps a queue of ``line_go`` triggers and runs the lines back to back.
+
+Peak fit
+--------
+
+``drv_peak_fit`` is shared by the lanes. For each reference it forms the nine
+covariances and fits them. Every named truncation point below is part of the
+bit-exact behaviour:
+
+1. Covariance, exact: C(o) = 2500 A(o) - T B(o), at most 40 bits signed.
+2. **Truncation TC**: Cs(o) = C(o) >>> 12 (arithmetic shift, rounding toward
+   minus infinity), 28 bits signed.
+3. Integer peak: o* is the offset with the largest Cs. Ties go to the first in
+   the order (-1,-1), (0,-1), (+1,-1), (-1,0), (0,0), (+1,0), (-1,+1), (0,+1),
+   (+1,+1), that is index 3 (oy + 1) + (ox + 1).
+4. X axis from the centre row: L = Cs(-1,0), M = Cs(0,0), R = Cs(+1,0),
+   D = 2M - L - R. The axis is accepted when M >= L, M >= R and D > 0.
+   Then |R - L| <= D, so the vertex lies within half a pixel.
+
+   - accepted: qx = sign(R - L) floor(32 |R - L| / D), in -32 to +32;
+     mx = 64 cx + qx; **truncation TW**: wx = min(D >> 6, 65535).
+   - rejected: mx = 64 (cx + ox*), wx = 0.
+
+5. Y axis alike from the centre column: U = Cs(0,-1), M, V = Cs(0,+1), with
+   qy = sign(V - U) floor(32 |V - U| / D') and D' = 2M - U - V.
+6. **Truncation TH**: the height h = max(Cs(o*), 0) >> 3, 24 bits unsigned.
+
+mx and my are 9 bits signed (-224 to +224) in 1/64 pixel relative to the
+partition's own data. The fit never divides by zero, because a rejected axis is
+not divided. The height is not used by the frozen design's vote; it travels
+with its row and is read back through the ring (the arbitration change adds its
+use).
+
+Resampler
+---------
+
+Once row p's solved shift (sx_k, sy_k) is registered, the resampler produces
+every pixel (x, y) of the patch in raster order, LANES consecutive pixels a
+cycle. For each reference k:
+
+- ix = x + (sx >>> 6), fx = sx & 63; iy = y + (sy >>> 6), fy = sy & 63
+  (x, y in swath coordinates);
+- the four neighbours r(ix, iy), r(ix + 1, iy), r(ix, iy + 1), r(ix + 1, iy + 1)
+  are read with each column clamped to 0 to 1023 and each line to the swath,
+  0 to 16 R - 1;
+- top = r(ix, iy) (64 - fx) + r(ix + 1, iy) fx, and bottom alike from iy + 1;
+- v_k = (top (64 - fy) + bottom fy + 2048) >> 12, 8 bits (**truncation TR**,
+  round half up).
+
+Columns beyond the stripe come from the apron, lines -2 and -1 from the other
+half (row p - 1) and lines 16 and 17 from the other half (row p + 1). Only the
+swath's outer columns and its first and last rows clamp. Lines 16 and 17 of a
+row that is not the swath's last are read only after the writer of row p + 1
+has completed them, with their aprons: the resampler waits for that (in
+normal traffic they arrive about 1,700 cycles earlier).
+
+Vote
+----
+
+``drv_median_vote`` takes the test pixel t and the three resampled references:
+m = median(v0, v1, v2), and d = t - m clipped to -128 to +127 (two's
+complement byte). The output pixel is {d, m}.
+
+Result FIFO
+-----------
+
+``drv_result_fifo`` takes LANES pixels a cycle from the lanes and gives pairs of
+pixels (local columns 2n and 2n + 1 of one line) to the packer on ``res_*``. The
+resampler issues a pixel group only when the FIFO has room for it after every
+group already in the lanes, so the lanes never stall. Its depth is 8 groups of
+LANES pixels plus the lane latency, which covers the boundary loop of the
+packer's ready (two registers) and the resampler's restart.
+
+Pending set
+-----------
+
+``drv_patch_ctrl`` keeps separate half pointers for the writer, the correlator
+and the resampler. A solved shift that arrives while the resampler still works
+on the previous row waits in a one-deep pending set together with that row's
+centres, first/last-row flags and heights. The resampler takes the pending set
+when it finishes its row. A third row cannot arrive, because its load needs the
+lines that the current resampling holds.
+
+Top
+===
+
+Stream join
+-----------
+
+``drv_stream_join`` has a two-entry skid buffer on each input stream, so every
+``pix_*_ready`` is a register. A joined quad word is taken when all four buffers
+hold a beat and the split accepts it. All ``*_ready`` outputs are low while the
+clk domain is in reset and for 8 cycles after it ends.
+
+Split
+-----
+
+``drv_stripe_split`` counts beats, lines and patch rows of the swath. Beat b of
+a line (0 to 127) goes to stripe b / 32 as word b mod 32. It accepts a quad word
+only when the target partition's ``wr_ready`` is high, and for word 31 of
+stripes 0 to 2 also the next partition's ``wr_ready``, because that beat writes
+the next partition's west apron. Word 0 of stripes 1 to 3 writes the previous
+partition's east apron at the same time. Word 0 of stripe 0 also writes stripe
+0's own west apron with two copies of column 0, and word 31 of stripe 3 writes
+stripe 3's own east apron with two copies of column 1023. ``line_go`` is raised to all four
+partitions in the cycle after stripe 3's word 31 is accepted.
+
+With LANES = 1 the split accepts at most one quad word every second cycle, so
+the input runs at 4 pixels a cycle and the correlator keeps up.
+
+Before accepting the first beat of a patch row the split asks the shift solver
+for that row's centres, and waits until they have been sent. The swath length
+(``swath_rows``) is taken from the ring configuration at the first beat of each
+swath.
+
+Position table and swap
+-----------------------
+
+``drv_site_table`` holds two tables, each one SRAM of 256 x 64 bits; entry p of
+a table is the 48-bit prior of patch row p (bits [47:0], shift beat format).
+One table is active. The ring writes entries of either table: each write names
+its table, and a write to the active table is dropped and counted in
+``dropped_writes``. The ring marks a table complete with ``table_complete``.
+
+When the solver reads the centres of row 0 of a swath, it first swaps tables if
+the inactive one is complete: the inactive table becomes active, the old active
+one becomes inactive and not complete, and ``swap_count`` increments. If the
+inactive table is not complete, the swath uses the active table again.
+
+Each row's prior is read once, when its centres are sent, and kept in a
+four-entry queue until that row is solved. A swap can therefore never give a
+row the prior of another swath.
+
+Shift solver
+------------
+
+When all four partitions' peaks of a row are in, ``drv_shift_solver`` computes
+for each reference k and axis, with the row's prior P and the ring's prior
+weight W0 = max(prior_weight, 1):
+
+- num = W0 P + sum over stripes of w_S m_S (27 bits signed);
+- den = W0 + sum of w_S (at least 1, 19 bits);
+- **truncation TS**: s = sign(num) floor(|num| / den), then saturated to
+  -128 to +127.
+
+This is the weighted least-squares solution for one shift from five
+observations. With every weight zero the prior is returned exactly.
+
+Packer
+------
+
+``drv_out_pack`` takes one pair from each partition's FIFO per detector beat,
+only when all four have a pair, and sends it through a two-entry output skid
+buffer. Rows, lines and beats are never reordered.
+
+Configuration ring
+==================
+
+The ring is a daisy-chained shift register on ``ring_clk``:
+``ring_sdi``, the top segment (102 bits), stripe 0 to stripe 3 (97 bits each),
+``ring_sdo``; 490 bits in all. On each ``ring_clk`` rising edge with
+``ring_shift`` high every segment shifts by one bit toward ``ring_sdo``: a
+segment's register SR becomes {sdi, SR[W-1:1]} and its sdo is SR[0]. The host
+therefore shifts the bit that lands at SR[0] of stripe 3 first.
+
+A pulse on ``ring_update`` (one ``ring_clk`` cycle, with ``ring_shift`` low)
+copies each segment's configuration fields to its held register and starts a
+transfer into the clk domain. The top segment's ``scope`` bit, when set,
+restricts the update to the top segment: the top does not pass the pulse to the
+partitions. A table write therefore needs 102 shifts and one update.
+
+Transfer
+--------
+
+Each segment moves its held configuration into the clk domain by a toggle
+handshake:
+
+1. The ring side toggles ``req`` and sets its ``pending`` flag.
+2. The clk side synchronizes ``req`` (``drv_sync``, two flip-flops). When it
+   differs from its ``ack`` and neither reset is asserted, the clk side takes
+   the held configuration (it is stable while ``pending`` is set), captures its
+   status into a held status register and toggles ``ack``.
+3. The ring side synchronizes ``ack``. When it equals ``req``, the ring side
+   copies the held status into the status fields of SR and clears
+   ``pending``.
+
+An update that arrives while ``pending`` is set is refused: it changes nothing
+and sets the segment's sticky ``update_refused`` flag. A read-back is an
+update (with the configuration unchanged) followed, at least 8 ``ring_clk``
+cycles later, by a full shift.
+
+Configuration fields take effect in the clk domain on the cycle after the
+transfer. ``swath_rows`` and ``prior_weight`` are used from the next swath and
+the next solve. A table write or mark acts once per transfer.
+
+Resets
+======
+
+Both resets are asynchronous at the pins and active low. Each is synchronized
+into both domains by ``drv_reset_sync``; inside the design every reset is
+synchronous. The minimum assertion of either pin is **50 ns** (67 clk cycles,
+10 ``ring_clk`` cycles). That covers the two-flip-flop synchronizer in the slower
+domain, the synchronous clearing of every pipeline (the longest, the lane and
+fit pipelines, is under 40 cycles), and a full pass of the handshake in both
+directions.
+
+=====================  ==============================================================
+reset                  effect
+=====================  ==============================================================
+``rst_n`` alone        Every clk-domain register returns to its reset value: the
+                       join, split, banks' control, lanes, fit, solver, packer,
+                       configuration (defaults), both tables marked not complete,
+                       table 0 active, swap count and dropped-write count zero.
+                       SRAM contents are kept but not used. ``pix_*_ready`` and
+                       ``det_valid`` go low. Ring side: an update that is pending
+                       when the ring side sees the reset is resent after the reset
+                       ends, so it is not lost; an update that was already
+                       acknowledged is not repeated. Ring shifting goes on.
+``ring_rst_n`` alone   Every ring-domain register returns to its reset value:
+                       shift registers, held configuration, ``req``, ``pending``
+                       and ``update_refused``. A pending update is cancelled.
+                       The clk side follows the toggle without taking a transfer
+                       while it sees the ring reset, so none is fired or
+                       replayed. The clk-domain configuration and tables keep
+                       their values and traffic goes on.
+both                   Both of the above.
+=====================  ==============================================================
+
+The clk side takes no transfer in the cycles in which it sees either reset,
+and the ring side takes no update while it is in reset.
+
+Schedule and round trip
+=======================
+
+A patch row takes 2,048 input cycles at 8 pixels a cycle. With LANES = 2 a
+partition correlates a line in 125 cycles, within the 128 cycles of a line, and
+resamples a patch in 2,048 cycles. Stripe 3's last line of a row arrives 2,048
+cycles after the row began; its last correlation line (test line 12, started on
+the ``line_go`` of line 15) ends about 130 cycles later, and the resampler
+starts about 35 cycles after that. The load of row k + 2 follows row k + 1
+without a gap, and the shift of row k + 1 waits in the pending set while row k
+finishes.
+
+The throughput goal is 98% of min(8, 4 LANES) output pixels a cycle, measured
+over patch rows 1 onward of a swath of at least six rows, with every input valid
+and ``det_ready`` high. The testbench prints it as ``FIGURE rate_permille N``.
+
+The shift round trip runs from a partition's last correlation accumulator
+update of a row to that row's solved shift registered in the partition. It must
+be at most 40 cycles; an assertion in ``drv_stripe`` checks every row.
+
+===========================================================  ======
+step                                                          cycles
+===========================================================  ======
+last accumulator update to lane sum register                  1
+covariances (exact products, three references in turn)        5
+integer peak, acceptance, numerators and denominators         2
+divide, 6 bits, six in parallel                               7
+partition output register, top input register                 2
+weighted sums over five observations                          3
+divide, 9 quotient bits, six in parallel                      10
+top output register, partition input register                 2
+total, against 40                                             32
+===========================================================  ======
+
+The exact count is set by the RTL and measured by the testbench.
+
+Arithmetic summary
+==================
+
+============  ========================================  ============================
+point         operation                                 result
+============  ========================================  ============================
+products      t r                                       16 bits unsigned
+A, B, T       lane and partition sums                   30, 20, 20 bits
+C             2500 A - T B                              40 bits signed, exact
+TC            C >>> 12                                  28 bits signed
+TW            min(D >> 6, 65535)                        16 bits unsigned
+TH            max(Cs(o*), 0) >> 3                        24 bits unsigned
+q             sign floor(32 abs(R - L) / D)             -32 to +32
+solver        sign floor(abs(num) / den), saturated     8 bits signed
+TR            (top (64 - fy) + bottom fy + 2048) >> 12  8 bits
+vote          clip(t - median, -128, 127)               8 bits signed
+============  ========================================  ============================
+
+Size, floorplan and clocking
+============================
+
+``LANES`` is the sizing parameter in ``drv_pkg``, accepted 1 to 3, planned 2.
+The estimate is 65,000 cells per partition and 27,000 at the top. The first
+synthesis sets the outlines; the figures below are the plan's and are replaced
+by measured ones in the runs record.
+
+With 65,000 cells of about 0.13 um2 and 16 macros of 16.72 x 42 um
+(11,236 um2 together) at 63% utilization, a partition needs
+(8,450 / 0.63) + 11,236 = 24,650 um2, for example 244 x 128 um. Two partitions
+stacked with a 12 um channel are 268 um high; two such stacks either side of a
+top column of about 30 um give a block of about 540 x 270 um, a 2:1 rectangle.
+
+Inside a partition the 16 banks form two rows of eight along the north and
+south edges, paired back to back so that each pair's pins face a channel that
+holds the read registers. Lanes, windows and the fit fill the central band; the
+writer, result FIFO and ring segment sit at the pin edge facing the column. The
+east pair of partitions is mirrored about the y axis so that every partition's
+pins face the column. Pixel pins sit on the west edge at the mouth of the west
+channel, detector and shift pins on the east edge at the east channel, and
+clock, ring and scan pins on the south edge under the column.
+
+The clock enters at the foot of the column. Insertion is at most 650 ps from
+the block pin to every flip-flop and SRAM clock pin, planned as 250 ps above
+the partitions and 350 ps inside. Skew is at most 60 ps within a partition and
+120 ps across the block, measured flat. ``ring_clk`` (5 ns) is asynchronous to
+``clk``. In the shift mode both clocks run at 10 ns with ``scan_en`` high.
+Partitions route to M6 with their grid on M1 to M6 and supply pins on M6; the
+top routes to M7 and carries power on M8 and M9.
+
+Partition budget
+----------------
+
+Every partition port is registered next to its pin inside the partition, and
+every top net to a partition starts or ends at a register in the column. A
+partition output leaves its pin by 250 ps after the partition's mean clock
+arrival, and an input may arrive up to 400 ps after it. The top's route between
+a column register and a partition pin then has 300 ps each way, leaving about
+95 ps for setup, uncertainty and OCV at the slow corner.
