@@ -64,7 +64,7 @@ port                       dir   width   meaning
 ``clk``, ``ring_clk``      in    1       clocks, as at the top
 ``rst_n``, ``ring_rst_n``  in    1       the top pins, unsynchronized; the partition synchronizes them
 ``scan_en``                in    1       scan shift enable
-``scan_in``, ``scan_out``  in/out 4      chains 0 to 2 in the clk domain, 3 in the ring domain
+``scan_in``, ``scan_out``  i/o   4       chains 0 to 2 in the clk domain, 3 in the ring domain
 ``wr_valid``               in    1       a quad word for this stripe
 ``wr_ready``               out   1       the next line to be started is free (see below)
 ``wr_data``                in    256     {R2, R1, R0, T} beats: T at [63:0], R0 [127:64], R1 [191:128], R2 [255:192]

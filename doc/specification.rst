@@ -205,14 +205,14 @@ bit-exact behaviour:
    (+1,+1), that is index 3 (oy + 1) + (ox + 1).
 4. X axis from the centre row: L = Cs(-1,0), M = Cs(0,0), R = Cs(+1,0),
    D = 2M - L - R. The axis is accepted when M >= L, M >= R and D > 0.
-   Then |R - L| <= D, so the vertex lies within half a pixel.
+   Then abs(R - L) <= D, so the vertex lies within half a pixel.
 
-   - accepted: qx = sign(R - L) floor(32 |R - L| / D), in -32 to +32;
+   - accepted: qx = sign(R - L) floor(32 abs(R - L) / D), in -32 to +32;
      mx = 64 cx + qx; **truncation TW**: wx = min(D >> 6, 65535).
    - rejected: mx = 64 (cx + ox*), wx = 0.
 
 5. Y axis alike from the centre column: U = Cs(0,-1), M, V = Cs(0,+1), with
-   qy = sign(V - U) floor(32 |V - U| / D') and D' = 2M - U - V.
+   qy = sign(V - U) floor(32 abs(V - U) / D') and D' = 2M - U - V.
 6. **Truncation TH**: the height h = max(Cs(o*), 0) >> 3, 24 bits unsigned.
 
 mx and my are 9 bits signed (-224 to +224) in 1/64 pixel relative to the
@@ -330,7 +330,7 @@ weight W0 = max(prior_weight, 1):
 
 - num = W0 P + sum over stripes of w_S m_S (27 bits signed);
 - den = W0 + sum of w_S (at least 1, 19 bits);
-- **truncation TS**: s = sign(num) floor(|num| / den), then saturated to
+- **truncation TS**: s = sign(num) floor(abs(num) / den), then saturated to
   -128 to +127.
 
 This is the weighted least-squares solution for one shift from five

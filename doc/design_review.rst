@@ -1,0 +1,130 @@
+===================================
+Die registration voter: plan review
+===================================
+
+The plan was checked case by case against the requirements before design work
+started, and again later from a second reading. Each row gives a case that
+failed on the plan as first written, its severity, the fix that is now in the
+specification, and the test or run that covers it. Bench runs are named by their
+plusargs (``test=...``), and model tests are in ``model/test_drv_model.py``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Stripes correlated as their beats arrived, so stripe 0's last sum came 96 cycles before stripe 3's and its round trip was 126 cycles.
+     - All stripes correlate in lock step on ``line_go``, raised after stripe 3's last beat of a line, so the last sums coincide.
+     - round-trip assertion in ``drv_stripe`` on every row of every bench run
+   * - R2
+     - high
+     - A search always centred on zero let a 0.8 px shift fit a vertex of 1.43 px, which wrapped to -2 px after clamping.
+     - The search is centred on the rounded prior. A fraction is accepted only where the centre is its row or column maximum and the parabola is concave, and shifts saturate to 8 bits.
+     - model tests of edge peaks and known shifts, ``test=shifts``, ``test=flat``
+   * - R3
+     - high
+     - A blank patch gave a zero denominator and convex stripes negative weights, so four stripes could sum to zero weight.
+     - Weights are clamped curvature, the prior weight is at least 1, a rejected axis is never divided, and every division has a nonzero divisor.
+     - model tests of flat rows and flat stripes, ``test=flat``
+   * - R4
+     - high
+     - Clamping at patch rows put line 15 in place of line 16 on every patch seam, with errors up to 127 grey levels.
+     - Lines -2, -1, 16 and 17 are read from the other half, held there by line release. Only the swath's first and last rows clamp.
+     - ``test=shifts`` (vertical shifts of 0.5 to 1.9 px both ways)
+   * - R5
+     - medium
+     - Clamping at stripe seams left column 255 wrong by up to an edge's height.
+     - The split copies two edge columns into each neighbour's apron.
+     - ``test=shifts`` (horizontal shifts across every seam)
+   * - R6
+     - medium
+     - Raw product sums leaned toward bright areas (identical dies of mean 178 gave dy = -0.26 px).
+     - The correlator keeps test and reference sums and the fit works on covariances.
+     - model brightness tests, ``test=brightness``
+   * - R7
+     - medium
+     - One shift register let the next row's shift overwrite the current row's under detector backpressure.
+     - A one-deep pending set travels with its patch.
+     - ``test=stalls`` (detector backpressure across row boundaries)
+   * - R8
+     - medium
+     - Releasing a whole half at a time stalled the input every second row, capping the rate at 96.6%.
+     - Lines are released one at a time.
+     - ``test=workload`` rate figure
+   * - R9
+     - medium
+     - A table write took the whole ring and could land in either table near the swap.
+     - A scoped update writes the top segment only. Writes name their table, writes to the active table are dropped, and the swap waits for a complete table.
+     - ``test=swaths``
+   * - R10
+     - high
+     - Asserting one reset alone could fire, drop or replay a transfer between the ring and clk domains.
+     - Each reset is synchronized into the other domain and the clk side takes no transfer while either is asserted (see also S6).
+     - ``test=resets``
+   * - R11
+     - medium
+     - The partition budget used the whole cycle, leaving -95 ps.
+     - Partition outputs leave by 250 ps and inputs arrive by 400 ps, so the top's route has 300 ps each way.
+     - partition sign-off configuration, flat timing (not yet run)
+   * - R12
+     - low
+     - Only the last heights were kept, so a floor would compare the next row's heights with this row's pixels.
+     - Heights travel with their patch in the pending set.
+     - the arbitration change's tests (not yet written)
+   * - R13
+     - low
+     - A correlation read could overtake the writer after an input bubble, and FIFO depth and status read-back were unstated.
+     - Correlation reads only lines whose ``line_go`` has passed. The FIFO depth and read-back capture are specified.
+     - ``test=stalls``, ``test=pause``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Centring on the prior's integer part searched 0 for a prior of 0.75 px. A true shift of 0.90 px then peaked on the window edge and every stripe reported weight 0.
+     - The centre is the prior rounded to the nearest pixel (-2 to +2), and the sum set is columns 3 to 252 of lines 3 to 12, so every displacement up to 3 px stays inside the patch.
+     - model test of prior 0.75 px with truth 0.90 px, ``test=shifts``
+   * - S2
+     - high
+     - With a centre of dy = +1 the last sums needed line 15, which stripe 0 had 96 cycles before stripe 3, so the round trip grew to 127 cycles. An input pause inside line 14 did the same.
+     - Test line l is correlated only after the ``line_go`` of line l + 3, when every stripe holds every line that any centre can need.
+     - round-trip assertion, ``test=pause`` (pause after beat 96 of line 14)
+   * - S3
+     - high
+     - Reading a row's prior only when solving let the last row of a swath use the next swath's table, or row 0 the old one.
+     - Each row's prior is read once, when its centres are sent, and queued until the row is solved. The swap happens at row 0's centre read.
+     - model test of back-to-back swaths, ``test=swaths``
+   * - S4
+     - medium
+     - After a long input pause the resampler read lines 16 and 17 of the next row before they were written.
+     - Resampling reads of lines 16 and 17 wait until the next row has written them, except on the swath's last row.
+     - ``test=pause`` (3,000-cycle pause after a row)
+   * - S5
+     - medium
+     - The integer peak was chosen on raw product sums, so a brightness ramp moved it to +1 and discarded a good measurement.
+     - All nine covariances are formed first and used for the peak, the acceptance test and the parabola.
+     - model brightness test (level 200, variance 16)
+   * - S6
+     - medium
+     - An update sent while ``rst_n`` alone was asserted was silently dropped, since the clk side followed the toggle.
+     - The ring side keeps an update pending until it is acknowledged and sends it again after a clk reset. Updates while one is pending are refused and flagged.
+     - ``test=resets``
