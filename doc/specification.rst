@@ -286,10 +286,12 @@ Split
 -----
 
 ``drv_stripe_split`` counts beats, lines and patch rows of the swath. Beat b of
-a line (0 to 127) goes to stripe b / 32 as word b mod 32. It accepts a quad word
-only when the target partition's ``wr_ready`` is high, and for word 31 of
-stripes 0 to 2 also the next partition's ``wr_ready``, because that beat writes
-the next partition's west apron. Word 0 of stripes 1 to 3 writes the previous
+a line (0 to 127) goes to stripe b / 32 as word b mod 32. A partition's
+``wr_ready`` is checked once per line, before the first write of that line
+reaches it: stripe 0's at its word 0, and stripe S's (S = 1 to 3) at stripe
+S - 1's word 31, which writes stripe S's west apron. Once that beat is taken
+the line runs to its end without another check, because the partition has
+already started it. Word 0 of stripes 1 to 3 writes the previous
 partition's east apron at the same time. Word 0 of stripe 0 also writes stripe
 0's own west apron with two copies of column 0, and word 31 of stripe 3 writes
 stripe 3's own east apron with two copies of column 1023. ``line_go`` is raised to all four
@@ -299,9 +301,12 @@ With LANES = 1 the split accepts at most one quad word every second cycle, so
 the input runs at 4 pixels a cycle and the correlator keeps up.
 
 Before accepting the first beat of a patch row the split asks the shift solver
-for that row's centres, and waits until they have been sent. The swath length
-(``swath_rows``) is taken from the ring configuration at the first beat of each
-swath.
+for that row's centres, and waits until they have been sent. Row 0 of a swath
+is requested only once the swath's first quad word is waiting, so that the
+table swap and the swath length are decided as late as possible; later rows
+are requested as soon as the previous row's last beat is accepted. The swath
+length (``swath_rows``) is latched with row 0's request, because row 0's
+centres already carry the last-row flag.
 
 Position table and swap
 -----------------------
@@ -316,6 +321,11 @@ When the solver reads the centres of row 0 of a swath, it first swaps tables if
 the inactive one is complete: the inactive table becomes active, the old active
 one becomes inactive and not complete, and ``swap_count`` increments. If the
 inactive table is not complete, the swath uses the active table again.
+
+When a swap, a table write or a mark fall in one cycle, the swap acts first
+and the write or mark is judged against the new active table. Until the first
+swap after ``rst_n`` the SRAMs are not read and every prior is zero, so that
+unwritten SRAM contents never reach the datapath.
 
 Each row's prior is read once, when its centres are sent, and kept in a
 four-entry queue until that row is solved. A swap can therefore never give a
@@ -417,7 +427,14 @@ both                   Both of the above.
 =====================  ==============================================================
 
 The clk side takes no transfer in the cycles in which it sees either reset,
-and the ring side takes no update while it is in reset.
+and the ring side takes no update while it is in reset. During either reset
+the clk side's ``ack`` follows the synchronized ``req``, so an acknowledged
+update is never repeated. The ring side raises no new ``req`` toggle while it
+sees the clk reset; an update that is pending then, or arrives then, is sent
+once it sees the reset end. An update that the clk side took in the last
+cycles before its reset, but whose acknowledge had not yet reached the ring
+side, is therefore sent again after the reset and applied to the cleared
+configuration.
 
 Schedule and round trip
 =======================
