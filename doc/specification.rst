@@ -137,12 +137,15 @@ west apron) and local columns 0 and 1 of stripe S + 1 (the east apron). That is
 2 halves x 16 lines x 2 sides x 3 dies x 2 pixels x 8 bits = 3,072 flip-flops
 (``drv_apron``). The split sends the west apron with word 31 of stripe S - 1
 and the east apron with word 0 of stripe S + 1, on the ``wr_apron_*`` port.
-At the swath's outer edges the split sends the clamped columns instead:
-stripe 0's west apron is two copies of its own column 0, sent with its word 0,
-and stripe 3's east apron two copies of its own column 255 (swath column
-1023), sent with its word 31. Every partition therefore receives both aprons
-of every line, needs no stripe index, and never clamps columns itself. A
-partition counts apron lines per side itself.
+At the swath's outer edges no neighbour exists, and the partition fills the
+apron with its own edge column: at word 31 of every line the east apron is
+loaded with two copies of column 255, and a real east apron, which always
+arrives later, overwrites it; at word 0 the west apron is loaded with two
+copies of column 0 if no west apron came for that line. The resampler always
+reads columns -2, -1, 256 and 257 from the apron, so clamping at the swath's
+outer columns follows without a stripe index. A west apron belongs to the line
+that the writer will start next and an east apron to the line it finished
+last; aprons arrive only between the lines of their own stripe.
 
 Search centres and correlation
 ------------------------------
@@ -240,8 +243,9 @@ cycle. For each reference k:
 Columns beyond the stripe come from the apron, lines -2 and -1 from the other
 half (row p - 1) and lines 16 and 17 from the other half (row p + 1). Only the
 swath's outer columns and its first and last rows clamp. Lines 16 and 17 of a
-row that is not the swath's last are read only after the writer of row p + 1
-has completed them, with their aprons: the resampler waits for that (in
+row that is not the swath's last are read only after they are complete in
+every stripe, with their aprons, which the partition tells from the count of
+``line_go`` pulses since row p + 1 started: the resampler waits for that (in
 normal traffic they arrive about 1,700 cycles earlier).
 
 Vote
@@ -267,7 +271,9 @@ Pending set
 ``drv_patch_ctrl`` keeps separate half pointers for the writer, the correlator
 and the resampler. A solved shift that arrives while the resampler still works
 on the previous row waits in a one-deep pending set together with that row's
-centres, first/last-row flags and heights. The resampler takes the pending set
+first/last-row flags. The heights go from the fit to the ring segment
+directly, since nothing else in the partition uses them; a change that uses
+them in the vote must add them to the pending set. The resampler takes the pending set
 when it finishes its row. A third row cannot arrive, because its load needs the
 lines that the current resampling holds.
 
@@ -292,10 +298,8 @@ reaches it: stripe 0's at its word 0, and stripe S's (S = 1 to 3) at stripe
 S - 1's word 31, which writes stripe S's west apron. Once that beat is taken
 the line runs to its end without another check, because the partition has
 already started it. Word 0 of stripes 1 to 3 writes the previous
-partition's east apron at the same time. Word 0 of stripe 0 also writes stripe
-0's own west apron with two copies of column 0, and word 31 of stripe 3 writes
-stripe 3's own east apron with two copies of column 1023. ``line_go`` is raised to all four
-partitions in the cycle after stripe 3's word 31 is accepted.
+partition's east apron at the same time. ``line_go`` reaches all four partitions in the same cycle as stripe 3's word
+31, from the same column registers.
 
 With LANES = 1 the split accepts at most one quad word every second cycle, so
 the input runs at 4 pixels a cycle and the correlator keeps up.
