@@ -1,7 +1,7 @@
 package drv_pkg;
 
   // sizing
-  localparam int LANES = 2;
+  localparam int LANES = 1;
 
   // swath and patch geometry
   localparam int STRIPES = 4;
