@@ -42,15 +42,17 @@ module drv_correlator
     end
   end
 
-  // input registers
-  logic [7:0] input_test;
+  // Input registers. A pixel outside the set enters as a zero test pixel, so
+  // that its products are zero without a gate in the multiplier path. Every
+  // multiplier reads its own copy of the test pixel, because one register
+  // for all 27 gave the partition's longest path through its fan-out.
+  // Synthesis keeps registers apart, so the copies stay.
+  logic [7:0] input_test [TERMS];
   logic [7:0] input_reference [TERMS];
 
-  // A pixel outside the set enters as a zero test pixel, so that its
-  // products are zero without a gate in the multiplier path.
   always_ff @(posedge clk) begin
-    input_test <= (valid && in_set) ? test : 8'd0;
     for (int n = 0; n < TERMS; n++) begin
+      input_test[n] <= (valid && in_set) ? test : 8'd0;
       input_reference[n] <= window[8*n +: 8];
     end
   end
@@ -61,10 +63,10 @@ module drv_correlator
   logic [15:0] product [TERMS];
 
   always_ff @(posedge clk) begin
-    product_test <= input_test;
+    product_test <= input_test[0];
     for (int n = 0; n < TERMS; n++) begin
       product_reference[n] <= input_add ? input_reference[n] : 8'd0;
-      product[n] <= input_test * input_reference[n];
+      product[n] <= input_test[n] * input_reference[n];
     end
   end
 

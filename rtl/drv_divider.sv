@@ -1,9 +1,9 @@
-// Radix-4 restoring divider for the sub-pixel quotient of the peak fit. It
-// returns floor(numerator 2^(QUOTIENT_BITS-1) / divisor) for numerator below
-// twice the divisor. Each cycle compares the doubled remainder with one, two
-// and three divisors at once and retires two quotient bits, so the quotient is
-// complete QUOTIENT_BITS / 2 edges after the start edge and is held until the
-// next start.
+// Restoring divider for the sub-pixel quotient of the peak fit. It returns
+// floor(numerator 2^(QUOTIENT_BITS-1) / divisor) for numerator below twice the
+// divisor, one quotient bit a cycle. The start edge already takes the first
+// step from the operands, which must come straight from registers, so the
+// quotient is complete QUOTIENT_BITS edges after start, counting the start
+// edge, and is held until the next start.
 module drv_divider #(
   parameter int WIDTH = 29,
   parameter int QUOTIENT_BITS = 6
@@ -16,63 +16,48 @@ module drv_divider #(
   output logic [QUOTIENT_BITS-1:0] quotient
 );
 
-  localparam int CYCLES = QUOTIENT_BITS / 2;
-  localparam int COUNT_BITS = $clog2(CYCLES + 1);
+  localparam int COUNT_BITS = $clog2(QUOTIENT_BITS);
 
-  // The remainder stays below twice the divisor.
-  logic [WIDTH:0]        remainder;
-  logic [WIDTH+1:0]      divisor_once;
-  logic [WIDTH+1:0]      divisor_twice;
-  logic [WIDTH+1:0]      divisor_thrice;
+  // The remainder stays below the divisor after each step.
+  logic [WIDTH-1:0]      remainder;
+  logic [WIDTH-1:0]      divisor_held;
   logic [COUNT_BITS-1:0] count;
 
-  // digit selection
-  logic [WIDTH+1:0] doubled;
-  logic [WIDTH-1:0] less_once;
-  logic [WIDTH-1:0] less_twice;
-  logic [WIDTH-1:0] less_thrice;
-  logic [1:0]       digit;
-  logic [WIDTH-1:0] rest;
+  // one step; the first compares the numerator itself, which is below twice the divisor
+  logic [WIDTH:0]   trial;
+  logic [WIDTH-1:0] step_divisor;
+  logic [WIDTH:0]   difference;
+  logic             fits;
 
   always_comb begin
-    doubled = {remainder, 1'b0};
-    less_once = WIDTH'(doubled - divisor_once);
-    less_twice = WIDTH'(doubled - divisor_twice);
-    less_thrice = WIDTH'(doubled - divisor_thrice);
-    if (doubled >= divisor_thrice) begin
-      digit = 2'd3;
-      rest = less_thrice;
-    end else if (doubled >= divisor_twice) begin
-      digit = 2'd2;
-      rest = less_twice;
-    end else if (doubled >= divisor_once) begin
-      digit = 2'd1;
-      rest = less_once;
+    if (start) begin
+      trial = {1'b0, numerator};
+      step_divisor = divisor;
     end else begin
-      digit = 2'd0;
-      rest = doubled[WIDTH-1:0];
+      trial = {remainder, 1'b0};
+      step_divisor = divisor_held;
     end
+    difference = trial - {1'b0, step_divisor};
+    fits = !difference[WIDTH];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else if (start) begin
-      count <= COUNT_BITS'(CYCLES);
+      count <= COUNT_BITS'(QUOTIENT_BITS - 1);
     end else if (count != '0) begin
       count <= count - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (start || count != '0) begin
+      remainder <= fits ? difference[WIDTH-1:0] : trial[WIDTH-1:0];
+      quotient <= {quotient[QUOTIENT_BITS-2:0], fits};
+    end
     if (start) begin
-      remainder <= {1'b0, numerator};
-      divisor_once <= {2'b00, divisor};
-      divisor_twice <= {1'b0, divisor, 1'b0};
-      divisor_thrice <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
-    end else if (count != '0) begin
-      remainder <= {rest, 1'b0};
-      quotient <= {quotient[QUOTIENT_BITS-3:0], digit};
+      divisor_held <= divisor;
     end
   end
 

@@ -1,8 +1,9 @@
 // Peak fit of one partition. The three references pass in turn through the
 // lane sum, the two-stage covariance multipliers and the fit stage, which
-// finds the integer peak and starts the two axis divisions of that reference.
-// The outputs are formed once the last reference's quotients are complete,
-// ten cycles after start.
+// finds the integer peak and registers the operands of the two axis divisions
+// of that reference. The dividers start from those registers and retire one
+// bit a cycle, and the outputs are formed once the last reference's quotients
+// are complete, thirteen cycles after start.
 module drv_peak_fit
   import drv_pkg::*;
 (
@@ -29,13 +30,13 @@ module drv_peak_fit
   localparam int CURVATURE_BITS = 30;
   localparam int DIVISOR_BITS = 29;
   localparam int QUOTIENT_BITS = 6;
-  localparam int DIVIDE_CYCLES = QUOTIENT_BITS / 2;
   localparam int FIT_CYCLE = 3;
-  localparam int OUTPUT_CYCLE = FIT_CYCLE + REFERENCES + DIVIDE_CYCLES;
+  localparam int DIVIDE_CYCLE = FIT_CYCLE + 1;
+  localparam int OUTPUT_CYCLE = DIVIDE_CYCLE + REFERENCES - 1 + QUOTIENT_BITS;
 
   // Schedule. timeline[c] is high c cycles after start. Reference k is summed
-  // in cycle k, multiplied in k + 1 and k + 2, fitted in k + 3 and its peak is
-  // finished in k + 4.
+  // in cycle k, multiplied in k + 1 and k + 2, fitted in k + 3, and its peak
+  // is finished and its divisions start in k + 4.
   logic [OUTPUT_CYCLE:1] timeline;
 
   always_ff @(posedge clk) begin
@@ -151,6 +152,7 @@ module drv_peak_fit
   logic signed [SCALED_BITS-1:0]    side_high [2];
   logic signed [CURVATURE_BITS-1:0] curvature [2];
   logic signed [SCALED_BITS:0]      slope [2];
+  logic signed [SCALED_BITS:0]      reversed_slope [2];
   logic [DIVISOR_BITS-1:0]          slope_magnitude [2];
   logic                             accept [2];
   logic [WEIGHT_BITS-1:0]           weight [2];
@@ -164,9 +166,12 @@ module drv_peak_fit
       curvature[axis] = (CURVATURE_BITS'(scaled[CENTER_OFFSET]) <<< 1)
                       - CURVATURE_BITS'(side_low[axis])
                       - CURVATURE_BITS'(side_high[axis]);
+      // Both differences are formed at once, so the magnitude needs no
+      // negation behind the subtraction.
       slope[axis] = (SCALED_BITS+1)'(side_high[axis]) - (SCALED_BITS+1)'(side_low[axis]);
+      reversed_slope[axis] = (SCALED_BITS+1)'(side_low[axis]) - (SCALED_BITS+1)'(side_high[axis]);
       slope_magnitude[axis] = slope[axis][SCALED_BITS]
-                            ? DIVISOR_BITS'(-slope[axis])
+                            ? DIVISOR_BITS'(reversed_slope[axis])
                             : DIVISOR_BITS'(slope[axis]);
       accept[axis] = scaled[CENTER_OFFSET] >= side_low[axis]
                   && scaled[CENTER_OFFSET] >= side_high[axis]
@@ -180,10 +185,13 @@ module drv_peak_fit
     end
   end
 
-  logic                     axis_accepted [REFERENCES][2];
-  logic                     axis_negative [REFERENCES][2];
-  logic [WEIGHT_BITS-1:0]   axis_weight [REFERENCES][2];
-  logic [QUOTIENT_BITS-1:0] axis_quotient [REFERENCES][2];
+  logic                       axis_accepted [REFERENCES][2];
+  logic                       axis_negative [REFERENCES][2];
+  logic [WEIGHT_BITS-1:0]     axis_weight [REFERENCES][2];
+  logic [QUOTIENT_BITS-1:0]   axis_quotient [REFERENCES][2];
+  logic [DIVISOR_BITS-1:0]    divide_numerator [2];
+  logic [DIVISOR_BITS-1:0]    divide_divisor [2];
+  logic [REFERENCES-1:0][1:0] divide_start;
 
   always_ff @(posedge clk) begin
     if (fit_load) begin
@@ -191,6 +199,22 @@ module drv_peak_fit
         axis_accepted[fit_reference][axis] <= accept[axis];
         axis_negative[fit_reference][axis] <= slope[axis][SCALED_BITS];
         axis_weight[fit_reference][axis] <= weight[axis];
+        divide_numerator[axis] <= slope_magnitude[axis];
+        divide_divisor[axis] <= curvature[axis][DIVISOR_BITS-1:0];
+      end
+    end
+  end
+
+  // Divisions, reference k from cycle DIVIDE_CYCLE + k. The start comes
+  // straight from a register because it steers every bit of the first step.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      divide_start <= '0;
+    end else begin
+      for (int k = 0; k < REFERENCES; k++) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          divide_start[k][axis] <= timeline[FIT_CYCLE+k] && accept[axis];
+        end
       end
     end
   end
@@ -203,9 +227,9 @@ module drv_peak_fit
       ) u_divider (
         .clk       (clk),
         .rst_n     (rst_n),
-        .start     (fit_load && fit_reference == 2'(k) && accept[axis]),
-        .numerator (slope_magnitude[axis]),
-        .divisor   (curvature[axis][DIVISOR_BITS-1:0]),
+        .start     (divide_start[k][axis]),
+        .numerator (divide_numerator[axis]),
+        .divisor   (divide_divisor[axis]),
         .quotient  (axis_quotient[k][axis])
       );
     end

@@ -2,8 +2,10 @@
 // four partitions have sent their peaks. A row's prior is read from the
 // position table when its centres go out and waits in a four-entry queue
 // until the row is solved. The weighted sums take one reference a cycle on
-// shared multipliers, and each of the six axes then has its own restoring
-// divider that retires two quotient bits a cycle.
+// shared multipliers, whose operands are registered first, and each of the
+// six axes then has its own restoring divider. The divider's first step only
+// decides whether the quotient saturates, and the next seven retire one
+// quotient bit a cycle.
 module drv_shift_solver
   import drv_pkg::*;
 (
@@ -33,13 +35,16 @@ module drv_shift_solver
   localparam int AXES = 6;
   localparam int QUEUE_DEPTH = 4;
   localparam int REFERENCES = 3;
-  localparam int QUOTIENT_BITS = 10;
-  localparam int DIVIDE_STEPS = QUOTIENT_BITS / 2;
+  localparam int QUOTIENT_BITS = 8;
   localparam int LOW_BITS = 5;
   localparam int LOW_PRODUCT_BITS = WEIGHT_BITS + 1 + LOW_BITS;
   localparam int HIGH_PRODUCT_BITS = WEIGHT_BITS + 1 + MEASURE_BITS - LOW_BITS;
+  localparam int LOW_SUM_BITS = LOW_PRODUCT_BITS + 3;
+  localparam int HIGH_SUM_BITS = HIGH_PRODUCT_BITS + 3;
   localparam int NUMERATOR_BITS = 28;
   localparam int DENOMINATOR_BITS = 19;
+  localparam int PARTIAL_BITS = NUMERATOR_BITS - QUOTIENT_BITS;
+  localparam int COUNT_BITS = $clog2(QUOTIENT_BITS + 1);
   localparam int ARRIVAL_SLACK = 4;
 
   // centre requests
@@ -156,12 +161,14 @@ module drv_shift_solver
     end
   end
 
-  // weighted sums, reference 0 in the start cycle, then 1 and 2
+  // weighted sums, reference 0 issued in the start cycle, then 1 and 2
   logic [WEIGHT_BITS:0] weight_zero;
   logic [WEIGHT_BITS:0] weight_issue;
   logic [1:0]           issued;
   logic                 issuing;
   logic [1:0]           issue_reference;
+  logic                 operands_valid;
+  logic [1:0]           operands_reference;
   logic                 products_valid;
   logic [1:0]           products_reference;
   logic                 sums_valid;
@@ -177,11 +184,13 @@ module drv_shift_solver
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issued <= '0;
+      operands_valid <= 1'b0;
       products_valid <= 1'b0;
       sums_valid <= 1'b0;
     end else begin
       issued <= {issued[0], start};
-      products_valid <= issuing;
+      operands_valid <= issuing;
+      products_valid <= operands_valid;
       sums_valid <= products_valid;
     end
   end
@@ -191,7 +200,10 @@ module drv_shift_solver
       weight_issue <= weight_zero;
     end
     if (issuing) begin
-      products_reference <= issue_reference;
+      operands_reference <= issue_reference;
+    end
+    if (operands_valid) begin
+      products_reference <= operands_reference;
     end
     if (products_valid) begin
       sums_reference <= products_reference;
@@ -199,7 +211,8 @@ module drv_shift_solver
   end
 
   logic [2*DENOMINATOR_BITS-1:0] denominators;
-  logic [2*NUMERATOR_BITS-1:0]   numerators;
+  logic [2*NUMERATOR_BITS-1:0]   magnitudes;
+  logic [1:0]                    negatives;
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_sum
     localparam int MEASURE_OFFSET = axis == 1 ? 25 : 0;
@@ -208,11 +221,22 @@ module drv_shift_solver
     logic [WEIGHT_BITS-1:0]              weight [STRIPES];
     logic [MEASURE_BITS-1:0]             measure [STRIPES];
     logic [7:0]                          prior_field;
+    logic [WEIGHT_BITS-1:0]              operand_weight [STRIPES];
+    logic [MEASURE_BITS-1:0]             operand_measure [STRIPES];
+    logic [7:0]                          operand_prior;
+    logic [WEIGHT_BITS:0]                operand_weight_zero;
     logic [DENOMINATOR_BITS-1:0]         weight_sum;
     logic [DENOMINATOR_BITS-1:0]         weight_sum_held;
     logic [LOW_PRODUCT_BITS-1:0]         low_product [STRIPES + 1];
     logic signed [HIGH_PRODUCT_BITS-1:0] high_product [STRIPES + 1];
-    logic signed [NUMERATOR_BITS-1:0]    numerator_sum;
+    logic [LOW_SUM_BITS-1:0]             low_total;
+    logic signed [HIGH_SUM_BITS-1:0]     high_total;
+    logic [LOW_SUM_BITS-1:0]             low_sum;
+    logic signed [HIGH_SUM_BITS-1:0]     high_sum;
+    logic [NUMERATOR_BITS-1:0]           low_term;
+    logic [NUMERATOR_BITS-1:0]           high_term;
+    logic signed [NUMERATOR_BITS-1:0]    numerator;
+    logic [NUMERATOR_BITS-1:0]           negated;
 
     // fields of the issued reference
     always_comb begin
@@ -223,123 +247,146 @@ module drv_shift_solver
       prior_field = prior[8 * axis +: 8];
     end
 
+    // operand registers, so that the multipliers start from registers of
+    // their own rather than from the shifting queue and held peaks
+    always_ff @(posedge clk) begin
+      if (issuing) begin
+        operand_weight <= weight;
+        operand_measure <= measure;
+        operand_prior <= prior_field;
+        operand_weight_zero <= weight_issue;
+      end
+    end
+
     always_comb begin
-      weight_sum = DENOMINATOR_BITS'(weight_issue);
+      weight_sum = DENOMINATOR_BITS'(operand_weight_zero);
       for (int s = 0; s < STRIPES; s++) begin
-        weight_sum = weight_sum + DENOMINATOR_BITS'(weight[s]);
+        weight_sum = weight_sum + DENOMINATOR_BITS'(operand_weight[s]);
       end
     end
 
     // Each product is kept as two short ones, w m[4:0] and w m[8:5], so the
     // multipliers fit the cycle; entry STRIPES holds W0 times the prior.
     always_ff @(posedge clk) begin
-      if (issuing) begin
+      if (operands_valid) begin
         for (int s = 0; s < STRIPES; s++) begin
-          low_product[s] <= weight[s] * measure[s][LOW_BITS-1:0];
-          high_product[s] <= $signed({1'b0, weight[s]}) * $signed(measure[s][MEASURE_BITS-1:LOW_BITS]);
+          low_product[s] <= operand_weight[s] * operand_measure[s][LOW_BITS-1:0];
+          high_product[s] <= $signed({1'b0, operand_weight[s]})
+                             * $signed(operand_measure[s][MEASURE_BITS-1:LOW_BITS]);
         end
-        low_product[STRIPES] <= weight_issue * prior_field[LOW_BITS-1:0];
-        high_product[STRIPES] <= $signed(weight_issue) * $signed(prior_field[7:LOW_BITS]);
+        low_product[STRIPES] <= operand_weight_zero * operand_prior[LOW_BITS-1:0];
+        high_product[STRIPES] <= $signed(operand_weight_zero) * $signed(operand_prior[7:LOW_BITS]);
         weight_sum_held <= weight_sum;
       end
     end
 
+    // the low and high halves are summed apart
     always_comb begin
-      numerator_sum = '0;
+      low_total = '0;
+      high_total = '0;
       for (int s = 0; s <= STRIPES; s++) begin
-        numerator_sum = numerator_sum + NUMERATOR_BITS'(low_product[s])
-                        + (NUMERATOR_BITS'(high_product[s]) <<< LOW_BITS);
+        low_total = low_total + LOW_SUM_BITS'(low_product[s]);
+        high_total = high_total + HIGH_SUM_BITS'(high_product[s]);
       end
     end
 
     always_ff @(posedge clk) begin
       if (products_valid) begin
-        numerators[NUMERATOR_BITS*axis +: NUMERATOR_BITS] <= numerator_sum;
+        low_sum <= low_total;
+        high_sum <= high_total;
         denominators[DENOMINATOR_BITS*axis +: DENOMINATOR_BITS] <= weight_sum_held;
       end
     end
+
+    // The halves are joined in the dividers' load cycle. The numerator and
+    // its negation, ~a + ~b + 2, are added side by side so that no negation
+    // follows the sum. Arithmetic is modulo 2^28, which is exact because the
+    // numerator fits in 27 bits signed.
+    always_comb begin
+      low_term = NUMERATOR_BITS'(low_sum);
+      high_term = NUMERATOR_BITS'(high_sum) << LOW_BITS;
+      numerator = $signed(low_term + high_term);
+      negated = ~low_term + ~high_term + NUMERATOR_BITS'(2);
+      magnitudes[NUMERATOR_BITS*axis +: NUMERATOR_BITS] = numerator[NUMERATOR_BITS-1] ? negated : numerator;
+      negatives[axis] = numerator[NUMERATOR_BITS-1];
+    end
   end
 
-  // divide |numerator| by the denominator, for each reference and axis
-  logic [AXES*8-1:0]       solved;
-  logic [REFERENCES*3-1:0] divide_count;
+  // Divide |numerator| by the denominator, for each reference and axis. The
+  // first step compares |numerator| >> 7 with the denominator, which is the
+  // test for a quotient of 128 or more, so any numerator saturates correctly.
+  logic [AXES*8-1:0]                solved;
+  logic [REFERENCES*COUNT_BITS-1:0] divide_count;
 
   for (genvar j = 0; j < AXES; j++) begin : g_divide
     localparam int REFERENCE = j / 2;
     localparam int AXIS = j % 2;
 
-    logic signed [NUMERATOR_BITS-1:0] numerator;
     logic [DENOMINATOR_BITS-1:0]      denominator;
     logic [NUMERATOR_BITS-1:0]        magnitude;
     logic                             load;
     logic                             negative;
     logic [DENOMINATOR_BITS-1:0]      divisor;
-    logic [DENOMINATOR_BITS-1:0]      remainder;
+    logic [PARTIAL_BITS-1:0]          partial;
     logic [QUOTIENT_BITS-1:0]         dividend_low;
     logic [QUOTIENT_BITS-1:0]         quotient;
-    logic [DENOMINATOR_BITS:0]        first_trial;
-    logic [DENOMINATOR_BITS-1:0]      first_remainder;
-    logic [DENOMINATOR_BITS:0]        second_trial;
-    logic [DENOMINATOR_BITS-1:0]      second_remainder;
-    logic [1:0]                       quotient_bits;
-    logic signed [QUOTIENT_BITS:0]    signed_quotient;
+    logic [PARTIAL_BITS:0]            trial;
+    logic [PARTIAL_BITS+1:0]          difference;
+    logic                             fits;
+    logic                             saturated;
+    logic [7:0]                       quotient_low;
 
-    assign numerator = numerators[NUMERATOR_BITS*AXIS +: NUMERATOR_BITS];
     assign denominator = denominators[DENOMINATOR_BITS*AXIS +: DENOMINATOR_BITS];
-    assign magnitude = numerator[NUMERATOR_BITS-1] ? NUMERATOR_BITS'(-numerator) : numerator;
+    assign magnitude = magnitudes[NUMERATOR_BITS*AXIS +: NUMERATOR_BITS];
     assign load = sums_valid && sums_reference == 2'(REFERENCE);
 
-    // two restoring steps a cycle; the remainder stays below the divisor
+    // one restoring step a cycle; after an unsaturated first step the
+    // remainder stays below the divisor
     always_comb begin
-      first_trial = {remainder, dividend_low[QUOTIENT_BITS-1]};
-      quotient_bits[1] = first_trial >= {1'b0, divisor};
-      first_remainder = DENOMINATOR_BITS'(quotient_bits[1] ? first_trial - {1'b0, divisor} : first_trial);
-      second_trial = {first_remainder, dividend_low[QUOTIENT_BITS-2]};
-      quotient_bits[0] = second_trial >= {1'b0, divisor};
-      second_remainder = DENOMINATOR_BITS'(quotient_bits[0] ? second_trial - {1'b0, divisor} : second_trial);
+      trial = {partial, dividend_low[QUOTIENT_BITS-1]};
+      difference = {1'b0, trial} - (PARTIAL_BITS+2)'(divisor);
+      fits = !difference[PARTIAL_BITS+1];
     end
 
     always_ff @(posedge clk) begin
       if (load) begin
-        negative <= numerator[NUMERATOR_BITS-1];
+        negative <= negatives[AXIS];
         divisor <= denominator;
-        remainder <= DENOMINATOR_BITS'(magnitude >> QUOTIENT_BITS);
+        partial <= PARTIAL_BITS'(magnitude >> QUOTIENT_BITS);
         dividend_low <= magnitude[QUOTIENT_BITS-1:0];
-      end else if (divide_count[3*REFERENCE +: 3] != '0) begin
-        remainder <= second_remainder;
-        dividend_low <= dividend_low << 2;
-        quotient <= {quotient[QUOTIENT_BITS-3:0], quotient_bits};
+      end else if (divide_count[COUNT_BITS*REFERENCE +: COUNT_BITS] != '0) begin
+        partial <= fits ? difference[PARTIAL_BITS-1:0] : trial[PARTIAL_BITS-1:0];
+        dividend_low <= dividend_low << 1;
+        quotient <= {quotient[QUOTIENT_BITS-2:0], fits};
       end
     end
 
     // sign and saturation
-    assign signed_quotient = negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
+    assign saturated = quotient[QUOTIENT_BITS-1];
+    assign quotient_low = {1'b0, quotient[QUOTIENT_BITS-2:0]};
 
     always_comb begin
-      if (signed_quotient > 11'sd127) begin
-        solved[8*j +: 8] = 8'h7f;
-      end else if (signed_quotient < -11'sd128) begin
-        solved[8*j +: 8] = 8'h80;
+      if (saturated) begin
+        solved[8*j +: 8] = negative ? 8'h80 : 8'h7f;
+      end else if (negative) begin
+        solved[8*j +: 8] = -quotient_low;
       end else begin
-        solved[8*j +: 8] = signed_quotient[7:0];
+        solved[8*j +: 8] = quotient_low;
       end
     end
 
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> denominator != '0)
       else $error("drv_shift_solver: zero denominator");
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                     load |-> (magnitude >> QUOTIENT_BITS) < NUMERATOR_BITS'(denominator))
-      else $error("drv_shift_solver: quotient out of range");
   end
 
   for (genvar k = 0; k < REFERENCES; k++) begin : g_count
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        divide_count[3*k +: 3] <= '0;
+        divide_count[COUNT_BITS*k +: COUNT_BITS] <= '0;
       end else if (sums_valid && sums_reference == 2'(k)) begin
-        divide_count[3*k +: 3] <= 3'(DIVIDE_STEPS);
-      end else if (divide_count[3*k +: 3] != '0) begin
-        divide_count[3*k +: 3] <= divide_count[3*k +: 3] - 1'b1;
+        divide_count[COUNT_BITS*k +: COUNT_BITS] <= COUNT_BITS'(QUOTIENT_BITS);
+      end else if (divide_count[COUNT_BITS*k +: COUNT_BITS] != '0) begin
+        divide_count[COUNT_BITS*k +: COUNT_BITS] <= divide_count[COUNT_BITS*k +: COUNT_BITS] - 1'b1;
       end
     end
   end
@@ -349,7 +396,7 @@ module drv_shift_solver
     if (!rst_n) begin
       finish <= 1'b0;
     end else begin
-      finish <= divide_count[8:6] == 3'd1;
+      finish <= divide_count[COUNT_BITS*(REFERENCES-1) +: COUNT_BITS] == COUNT_BITS'(1);
     end
   end
 
@@ -376,7 +423,8 @@ module drv_shift_solver
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) table_read_valid |-> queue_count != 3'(QUEUE_DEPTH))
     else $error("drv_shift_solver: prior queue overflow");
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-                   start |-> !(issued != '0 || products_valid || sums_valid || divide_count != '0 || finish))
+                   start |-> !(issued != '0 || operands_valid || products_valid || sums_valid
+                               || divide_count != '0 || finish))
     else $error("drv_shift_solver: peaks of a row while the previous one is solved");
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(advance && peak_valid != '0))
     else $error("drv_shift_solver: peaks of the next row while this one is issued");

@@ -3,7 +3,7 @@ module tb_divider;
 
   localparam int WIDTH = 29;
   localparam int QUOTIENT_BITS = 6;
-  localparam int LATENCY = QUOTIENT_BITS / 2;
+  localparam int LATENCY = QUOTIENT_BITS - 1;
   localparam int DIVISIONS = 20000;
 
   logic clk = 1'b0;

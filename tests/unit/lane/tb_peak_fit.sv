@@ -4,7 +4,7 @@ module tb_peak_fit;
 
   localparam int REFERENCES = 3;
   localparam int OFFSETS = 9;
-  localparam int FIT_LATENCY = 10;
+  localparam int FIT_LATENCY = 13;
   localparam int REFERENCE_SUM_BASE = REFERENCES * OFFSETS * PRODUCT_SUM_BITS;
   localparam int TEST_SUM_BASE = REFERENCE_SUM_BASE + REFERENCES * OFFSETS * PIXEL_SUM_BITS;
   localparam longint MAX_PRODUCT_SUM = 64'd162562500;

@@ -264,7 +264,7 @@ module tb_shift_solver;
       batch(i, 1, 0, 1'b0);
     end
     $display("tb_shift_solver: zero-weight rows done, latency %0d cycles from peak_valid to shift_valid", latency);
-    check(latency == 12, $sformatf("latency %0d", latency));
+    check(latency == 16, $sformatf("latency %0d", latency));
 
     // saturation and boundaries
     prior_weight = 16'd1;
