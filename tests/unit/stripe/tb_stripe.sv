@@ -27,7 +27,7 @@ module tb_stripe;
   int stall_percent = 0;
   int hold_cycles = 0;
   int pause_cycles = 0;
-  int solve_latency = 15;
+  int solve_latency = 19;
   real period_ns = 0.7407;
 
   // ---------------------------------------------------------------------------
