@@ -54,7 +54,7 @@ run_cases() {
 
 if [ "$mode" = lanes ] || [ "$mode" = both ]; then
   for lanes in 1 3; do
-    sed "s/localparam int LANES = 2;/localparam int LANES = $lanes;/" rtl/drv_pkg.sv > "$out/drv_pkg_lanes$lanes.sv"
+    sed -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $lanes;/" rtl/drv_pkg.sv > "$out/drv_pkg_lanes$lanes.sv"
     sed "s#^rtl/drv_pkg.sv#$out/drv_pkg_lanes$lanes.sv#" $files > "$out/files_lanes$lanes.f"
     log=$out/poppy_lanes$lanes.log
     poppy sim -f "$out/files_lanes$lanes.f" --top tb_stripe --seed 11 +seed=11 +stripe=0 +rows=4 +swath=2 +stall=20 > "$log" 2>&1
