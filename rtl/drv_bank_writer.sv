@@ -142,11 +142,20 @@ module drv_bank_writer (
     end
   end
 
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A partition gets a word or an apron word in a cycle, never both, and
   // apron words fall between the lines of its own stripe.
-  a_word_or_apron: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_word_or_apron: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(word_valid && apron_valid));
-  a_apron_between_lines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_apron_between_lines: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     apron_valid |-> word == 5'd0);
 
 endmodule

@@ -586,9 +586,18 @@ module drv_bank_xbar
     end
   end
 
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The lanes start each line a fixed time after its trigger, so every window
   // must be filled by then.
-  a_correlation_prefetch: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_correlation_prefetch: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     corr_active |-> corr_ref_ready == '1 && corr_test_ready);
 
   // ---------------------------------------------------------------------------
@@ -673,11 +682,11 @@ module drv_bank_xbar
     end
   end
 
-  a_correlation_fetch_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_correlation_fetch_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     corr_fetch_start |-> corr_fetch_idle);
-  a_correlation_consumer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_correlation_consumer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     corr_consume_start |-> !corr_active || corr_last_group);
-  a_resampler_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_resampler_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rs_start |-> !rs_active && rs_ref_active == '0 && !rs_test_active);
 
 endmodule

@@ -61,9 +61,18 @@ module drv_divider #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> divisor != '0)
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start |-> divisor != '0)
     else $error("drv_divider: division by zero");
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> {1'b0, numerator} < {divisor, 1'b0})
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start |-> {1'b0, numerator} < {divisor, 1'b0})
     else $error("drv_divider: quotient out of range");
 
 endmodule

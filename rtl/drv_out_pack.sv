@@ -77,7 +77,16 @@ module drv_out_pack
     assign filled[s] = count != '0;
     assign heads[s] = entries[read_pointer];
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(arrived && !take && count == (POINTER_BITS + 1)'(DEPTH)))
+    // The state is random until the first reset, so checks wait for one.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(arrived && !take && count == (POINTER_BITS + 1)'(DEPTH)))
       else $error("drv_out_pack: result FIFO overflow");
   end
 

@@ -90,9 +90,18 @@ module drv_patch_ctrl
 
   assign corr_centres = centre_queue[0][17:0];
 
-  a_centre_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_centre_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     center_valid |-> centre_count < 2'd2 || fit_done);
-  a_centres_for_fit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_centres_for_fit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fit_done |-> centre_count != 2'd0);
 
   // ---------------------------------------------------------------------------
@@ -142,7 +151,7 @@ module drv_patch_ctrl
     end
   end
 
-  a_trigger_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_trigger_queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     trigger |-> triggers != 2'd3);
 
   // Lanes start each line a fixed time after its fetch. Lines start at least
@@ -252,11 +261,11 @@ module drv_patch_ctrl
     end
   end
 
-  a_shift_after_fit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_shift_after_fit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     shift_valid |-> fitted);
-  a_fit_after_shift: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fit_after_shift: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     fit_done |-> !fitted);
-  a_pending_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_pending_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     shift_valid |-> !pending || take_pending);
 
   // ---------------------------------------------------------------------------
@@ -287,7 +296,7 @@ module drv_patch_ctrl
   // next row, are complete in every stripe once their line_go has come
   assign rs_next_lines = {lines_ahead >= 6'd2, lines_ahead >= 6'd1};
 
-  a_row_complete_at_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_row_complete_at_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     rs_start |-> lines_ahead >= 6'd16);
 
   // line release: line L of row r waits for output line min(L + 2, 15) of
@@ -307,7 +316,7 @@ module drv_patch_ctrl
     line_free = !write_next_reuses || (older_row_done && previous_row_done);
   end
 
-  a_writer_within_two_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_writer_within_two_rows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     row_distance != 2'd3);
 
   // ---------------------------------------------------------------------------
@@ -325,7 +334,7 @@ module drv_patch_ctrl
 
   assign rs_allow = credits >= CREDIT_BITS'(LANES);
 
-  a_credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     credits <= CREDIT_BITS'(RESULT_PIXELS));
 
 endmodule

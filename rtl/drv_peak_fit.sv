@@ -47,7 +47,16 @@ module drv_peak_fit
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) start |-> timeline == '0)
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start |-> timeline == '0)
     else $error("drv_peak_fit: start while busy");
 
   // lane sums

@@ -58,12 +58,21 @@ module drv_result_fifo
   assign pair_valid = count >= COUNT_BITS'(2);
   assign pair_data = {entries[1], entries[0]};
 
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // valid lanes form a prefix, so the pixels stay in order
-  a_lanes_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_lanes_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (in_valid & (in_valid + 1'b1)) == '0);
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     32'(count) + 32'(arrivals) <= PIXELS + (take ? 2 : 0));
-  a_take_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_take_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     take |-> pair_valid);
 
 endmodule

@@ -318,6 +318,15 @@ module drv_shift_solver
   logic [AXES*8-1:0]                solved;
   logic [REFERENCES*COUNT_BITS-1:0] divide_count;
 
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar j = 0; j < AXES; j++) begin : g_divide
     localparam int REFERENCE = j / 2;
     localparam int AXIS = j % 2;
@@ -375,7 +384,7 @@ module drv_shift_solver
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> denominator != '0)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) load |-> denominator != '0)
       else $error("drv_shift_solver: zero denominator");
   end
 
@@ -418,19 +427,19 @@ module drv_shift_solver
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) start |-> queue_count != '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) start |-> queue_count != '0)
     else $error("drv_shift_solver: peaks of a row without a prior");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) table_read_valid |-> queue_count != 3'(QUEUE_DEPTH))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) table_read_valid |-> queue_count != 3'(QUEUE_DEPTH))
     else $error("drv_shift_solver: prior queue overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
                    start |-> !(issued != '0 || operands_valid || products_valid || sums_valid
                                || divide_count != '0 || finish))
     else $error("drv_shift_solver: peaks of a row while the previous one is solved");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(advance && peak_valid != '0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(advance && peak_valid != '0))
     else $error("drv_shift_solver: peaks of the next row while this one is issued");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (peak_got & peak_arrived) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) (peak_got & peak_arrived) == '0)
     else $error("drv_shift_solver: second peak from one stripe before the row started");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) wait_cycles <= 3'(ARRIVAL_SLACK))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) wait_cycles <= 3'(ARRIVAL_SLACK))
     else $error("drv_shift_solver: stripes' peaks of one row arrived far apart");
 
 endmodule

@@ -62,7 +62,16 @@ module drv_skid_buffer #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && spare_valid))
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(push && spare_valid))
     else $error("drv_skid_buffer: push into a full buffer");
 
 endmodule

@@ -434,7 +434,16 @@ module drv_stripe
     end
   end
 
-  a_shift_round_trip: assert property (@(posedge clk) disable iff (rst_n_clk !== 1'b1)
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_clk) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_shift_round_trip: assert property (@(posedge clk) disable iff (rst_n_clk !== 1'b1 || !reset_seen)
     round_trip_open |-> round_trip_cycles <= 6'(ROUND_TRIP_LIMIT));
 
 endmodule

@@ -164,7 +164,16 @@ module drv_stripe_split
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) center_done |-> center_request)
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) center_done |-> center_request)
     else $error("drv_stripe_split: centres sent without a request");
 
 endmodule

@@ -122,11 +122,20 @@ module drv_window
     end
   end
 
-  a_pop_within_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The state is random until the first reset, so checks wait for one.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_pop_within_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     COUNT_BITS'(pop) <= count);
-  a_push_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_push_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     push |-> fill < COUNT_BITS'(DEPTH));
-  a_grant_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_grant_with_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     grant |-> room);
 
 endmodule
