@@ -106,20 +106,15 @@ module drv_stripe
     end
   end
 
+  // Data registers load every cycle: an enable from an input port would fan
+  // out to hundreds of flops inside the 340 ps that the input budget leaves.
+  // Every consumer uses the data in the cycle of its valid bit.
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      word_data <= wr_data;
-    end
-    if (wr_apron_valid) begin
-      apron_east <= wr_apron_east;
-      apron_data <= wr_apron_data;
-    end
-    if (solve_center_valid) begin
-      center_data <= solve_center_data;
-    end
-    if (solve_shift_valid) begin
-      shift_data <= solve_shift_data;
-    end
+    word_data <= wr_data;
+    apron_east <= wr_apron_east;
+    apron_data <= wr_apron_data;
+    center_data <= solve_center_data;
+    shift_data <= solve_shift_data;
   end
 
   // ---------------------------------------------------------------------------
