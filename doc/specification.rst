@@ -445,7 +445,9 @@ Schedule and round trip
 
 A patch row takes 2,048 input cycles at 8 pixels a cycle. With LANES = 2 a
 partition correlates a line in 125 cycles, within the 128 cycles of a line, and
-resamples a patch in 2,048 cycles. Stripe 3's last line of a row arrives 2,048
+resamples a patch in 2,048 cycles. The design is built with LANES = 1 (the
+nearest to the cell estimate), so the input runs at 4 pixels a cycle, a line
+takes 256 cycles and each correlation line 250. Stripe 3's last line of a row arrives 2,048
 cycles after the row began; its last correlation line (test line 12, started on
 the ``line_go`` of line 15) ends about 130 cycles later, and the resampler
 starts about 35 cycles after that. The load of row k + 2 follows row k + 1
@@ -460,21 +462,22 @@ The shift round trip runs from a partition's last correlation accumulator
 update of a row to that row's solved shift registered in the partition. It must
 be at most 40 cycles; an assertion in ``drv_stripe`` checks every row.
 
-===========================================================  ======
-step                                                          cycles
-===========================================================  ======
-last accumulator update to lane sum register                  1
-covariances (exact products, three references in turn)        5
-integer peak, acceptance, numerators and denominators         2
-divide, 6 bits, six in parallel                               7
-partition output register, top input register                 2
-weighted sums over five observations                          3
-divide, 9 quotient bits, six in parallel                      10
-top output register, partition input register                 2
-total, against 40                                             32
-===========================================================  ======
+=============================================================  ======
+step                                                            cycles
+=============================================================  ======
+last accumulator update to the fit's start                      1
+peak fit: lane sum, covariances, peak, acceptance, divide       13
+partition output register, top column register                  2
+shift solver: input register, products, sums, divide, output   16
+top column register, partition input register                   2
+total, against 40                                               34
+=============================================================  ======
 
-The exact count is set by the RTL and measured by the testbench.
+The dividers take one quotient bit a cycle. The partition's unit bench, whose
+stand-in for the top takes 19 cycles from ``peak_valid`` to
+``solve_shift_valid`` (the count of the real top), measures 34 cycles, and
+an assertion in ``drv_stripe`` checks every row of every bench run against 40.
+
 
 Arithmetic summary
 ==================
