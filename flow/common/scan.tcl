@@ -223,14 +223,33 @@ proc stitch_scan_chains {plan first_port} {
     }
   }
 
+  # Each chain takes a band of rows across the whole width, so that one of
+  # its ends lies at the east or west edge, wherever the pins are.
   set port $first_port
   dict for {clock count} $plan {
-    set flops [serpentine [dict get $domains $clock] $strip]
+    set keyed {}
+    foreach inst [dict get $domains $clock] {
+      lappend keyed [list [lindex [center $inst] 1] $inst]
+    }
+    set flops {}
+    foreach item [lsort -integer -index 0 $keyed] {
+      lappend flops [lindex $item 1]
+    }
     set total [llength $flops]
     for {set chain 0} {$chain < $count} {incr chain} {
       set first [expr {$chain * $total / $count}]
       set last [expr {($chain + 1) * $total / $count - 1}]
-      set members [lrange $flops $first $last]
+      set members [serpentine [lrange $flops $first $last] $strip]
+
+      # the chain ends at the flop nearest its scan_out pin
+      set pin_box [[$block findBTerm scan_out\[$port\]] getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+      lassign [center [lindex $members 0]] head_x head_y
+      lassign [center [lindex $members end]] tail_x tail_y
+      if {abs($head_x - $pin_x) + abs($head_y - $pin_y) < abs($tail_x - $pin_x) + abs($tail_y - $pin_y)} {
+        set members [lreverse $members]
+      }
 
       # a chain never ends on a synchronizer's first stage
       set end [expr {[llength $members] - 1}]

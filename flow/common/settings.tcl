@@ -9,9 +9,10 @@ source $flow_dir/[dict get {drv_stripe stripe drv_top top} $design]/config.tcl
 
 # Cell libraries
 # Every threshold flavor is read, so that the netlist links whatever mix
-# synthesis chose; repair is kept off the cells below.
+# synthesis chose. Repair is kept off the cells below, SLVT included, as
+# synthesis keeps it out while timing allows.
 set flavors {R L SL}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL}
 
 proc liberty_files {corner} {
   global platform flavors design
@@ -54,8 +55,8 @@ proc read_libraries {corner} {
 proc set_wire_values {} {
   global platform
   source $platform/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.4e-1
-  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-1
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
 # Stage databases
@@ -78,11 +79,14 @@ proc save_stage {name} {
 proc report_timing_summary {stage} {
   global results
   file mkdir $results/reports
-  set summary $results/reports/$stage.txt
-  report_wns -digits 1 > $summary
-  report_tns -digits 1 >> $summary
-  report_checks -path_delay max -group_path_count 5 > $results/reports/${stage}_paths.txt
-  set file [open $summary]
-  puts "$stage: [string map {\n {, }} [string trim [read $file]]]"
+  sta::with_output_to_variable summary {
+    report_wns -digits 1
+    report_tns -digits 1
+    report_worst_slack -max -digits 1
+  }
+  set file [open $results/reports/$stage.txt w]
+  puts -nonewline $file $summary
   close $file
+  puts "$stage: [join [split [string trim $summary] \n] {, }]"
+  report_checks -path_delay max -group_path_count 5 > $results/reports/${stage}_paths.txt
 }

@@ -27,6 +27,7 @@ set bank_master [[lindex $banks 0 2] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $micron}]
 set bank_height [expr {double([$bank_master getHeight]) / $micron}]
 set gap [expr {floor(($width - 8 * $bank_width) / 5 / 0.054) * 0.054}]
+
 # The banks' pins sit on M4 tracks (0.048 um), which leaves a bank less
 # than a row from its core edge.
 set track 0.048
