@@ -9,6 +9,7 @@ SHELL := bash
 
 include tools/tools.mk
 
+comma := ,
 PYTHON ?= python3
 SIGNOFF ?= signoff
 BUILD := build
@@ -70,7 +71,7 @@ model-test:
 bench: bench-drv_top
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(BUILD)/signoff/bench_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench$(if $(filter drv_top,$*),$(comma)mutants) --out $(BUILD)/signoff/bench_$*
 
 design: $(addprefix design-,$(LEVELS))
 
