@@ -43,13 +43,13 @@ SDC_drv_stripe := flow/drv_stripe.func.sdc
 export STRIPE_VIEWS := $(BUILD)/drv_stripe/views
 STRIPE_SLOW_LIB := $(STRIPE_VIEWS)/drv_stripe_ss.lib
 
-# The top sees the partition as a black box, timed by its slow view once that exists.
+# The top sees the partition as a black box, timed by the slow view of its layout.
 BLACKBOX_drv_top := drv_stripe
 BLACKBOX_drv_stripe :=
 MACRO_LIBS_drv_stripe := $(SRAM_LIB)
-MACRO_LIBS_drv_top = $(wildcard $(STRIPE_SLOW_LIB)) $(SRAM_LIB)
+MACRO_LIBS_drv_top = $(STRIPE_SLOW_LIB) $(SRAM_LIB)
 
-.PHONY: all FORCE cases model-test bench design synth place layout early equiv ci signoff lanes clean
+.PHONY: all FORCE cases model-test bench design synth place layout check-layout early equiv ci signoff lanes clean
 FORCE:
 
 all: cases synth layout equiv
@@ -71,7 +71,7 @@ model-test:
 bench: bench-drv_top
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench$(if $(filter drv_top,$*),$(comma)mutants) --out $(BUILD)/signoff/bench_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage$(if $(filter drv_top,$*),$(comma)mutants) --out $(BUILD)/signoff/bench_$*
 
 design: $(addprefix design-,$(LEVELS))
 
@@ -87,7 +87,8 @@ synthesize = mkdir -p $(2) && $(SYNTH_RUN) top=$(1) out=$(2)/synth.v sdc=$(SDC_$
   if grep -E '$(SYNTH_LOG_ERRORS)' $(2)/synth.log; then rm -f $(2)/synth.v; exit 1; fi; \
   grep -h -E '$(SYNTH_LOG_SUMMARY)' $(2)/synth.log || true
 
-$(BUILD)/%/synth.hash: FORCE
+.SECONDEXPANSION:
+$(BUILD)/%/synth.hash: $$(MACRO_LIBS_$$*) FORCE
 	@$(STAMP) $@ --text "$(SYNTH_RUN) $(CELL_LIBS) $(DONT_USE) $(BLACKBOX_$*)" \
 	  $(RTL_$*) $(SDC_$*) $(MACRO_LIBS_$*) $(TOOL_FILES)
 
@@ -96,7 +97,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 
-# layout stages: floorplan, placement and the partition's views
+# layout: floorplan to GDS at both levels, and the partition's views
 STRIPE_NETLIST := $(BUILD)/drv_stripe/synth.v
 TOP_NETLIST := $(BUILD)/drv_top/synth.v
 STRIPE_SDC := $(SDC_drv_stripe)
@@ -104,26 +105,32 @@ TOP_SDC := $(SDC_drv_top)
 -include flow/pnr.mk
 
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.def)
-layout: place stripe-views
+layout: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds) stripe-views
+
+# what CI requires of each routed level
+check-layout: layout
+	$(PYTHON) scripts/check_layout.py $(foreach level,$(LEVELS),$(level)=$(BUILD)/$(level))
 
 # constraints and taps on each level's placed design
 early: $(addprefix early-,$(LEVELS))
 
-early-%:
-	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def
+early-%: $(BUILD)/%/place.def
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def --out $(BUILD)/signoff/early_$*
 
 # the top is timed by the partition's views at every corner
 early-drv_top: stripe-views
 
-# Equivalence of each level's last netlist (placed if there is one) to the RTL.
-# Scan outputs are taken off both sides and scan_en is held low.
-last_netlist = $(firstword $(wildcard $(BUILD)/$(1)/place.v) $(BUILD)/$(1)/synth.v)
+# Equivalence of each level's routed netlist to the RTL. Scan outputs are
+# taken off both sides and scan_en is held low.
+last_netlist = $(BUILD)/$(1)/final.v
+# repair after the clock tree also takes SLVT cells
+EQUIV_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(call slow_libs,$(vt)))
 
-$(BUILD)/%/equiv.hash: $(BUILD)/%/synth.v FORCE
-	@$(STAMP) $@ --text "$(EQUIV_RUN) $(CELL_LIBS)" $(call last_netlist,$*) $(RTL_$*) $(TOOL_FILES)
+$(BUILD)/%/equiv.hash: $(BUILD)/%/final.v FORCE
+	@$(STAMP) $@ --text "$(EQUIV_RUN) $(EQUIV_CELL_LIBS)" $(call last_netlist,$*) $(RTL_$*) $(TOOL_FILES)
 
 $(BUILD)/%/equiv.done: $(BUILD)/%/equiv.hash
-	EQUIV_FILES="$(RTL_$*)" EQUIV_LIBS="$(CELL_LIBS) $(SRAM_LIB)" EQUIV_BOXES="$(BLACKBOX_$*)" \
+	EQUIV_FILES="$(RTL_$*)" EQUIV_LIBS="$(EQUIV_CELL_LIBS) $(SRAM_LIB)" EQUIV_BOXES="$(BLACKBOX_$*)" \
 	EQUIV_CLOCKS="clk ring_clk" EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE="scan_out" \
 	EQUIV_RESETS="rst_n=0 ring_rst_n=0" EQUIV_RESET_CYCLES=4 \
 	EQUIV_STAGES=$(BUILD)/$*/synth_stages \
@@ -132,28 +139,92 @@ $(BUILD)/%/equiv.done: $(BUILD)/%/equiv.hash
 
 equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.done)
 
-# CI: every step runs, and the count of passed and failed steps ends the log
-CI_STEPS := model-test bench-drv_stripe bench-drv_top synth layout early \
-  $(if $(wildcard scripts/check_floorplan.py),check-floorplan) equiv
+# Flat timing across both levels at the slow and fast corners in both modes,
+# with the clock figures from the same runs, and the SLVT share per level
+FLAT_REPORTS := $(BUILD)/flat
+FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
+
+.PHONY: flat-timing vt-share
+flat-timing: layout
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  out=$(FLAT_REPORTS)/$$session; rm -rf $$out; mkdir -p $$out; \
+	  FLAT_TOP_NETLIST=$(BUILD)/drv_top/final.v FLAT_STRIPE_NETLIST=$(BUILD)/drv_stripe/final.v \
+	  FLAT_TOP_SPEF=$(BUILD)/drv_top/final.spef FLAT_STRIPE_SPEF=$(BUILD)/drv_stripe/final.spef \
+	  FLAT_SDC=$(SDC_drv_top) FLAT_CORNER=$${session%_*} SDC_MODE=$${session#*_} FLAT_REPORTS=$$out \
+	    $(PNR_RUN) flow/flat/flat_timing.tcl > $$out/flat_timing.log 2>&1 || failed=1; \
+	  if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; else tail -n 5 $$out/flat_timing.log; fi; \
+	done; \
+	$(PYTHON) scripts/clock_tree_figures.py $(foreach session,$(FLAT_SESSIONS),$(FLAT_REPORTS)/$(session)/clock_sinks.txt) \
+	  || failed=1; \
+	[ $$failed -eq 0 ]
+
+vt-share: layout
+	$(PYTHON) scripts/vt_share.py $(BUILD)/drv_stripe/final.v $(BUILD)/drv_top/final.v
+
+# Scan shift through every chain and a four-state reset run on the routed
+# netlists, and the shift round trip measured on the workload in the RTL
+SIMCHECKS := $(BUILD)/simchecks
+.PHONY: scan-shift four-state round-trip
+
+scan-shift: layout
+	bash tools/run_scan_shift.sh drv_stripe $(SIMCHECKS)/scan_drv_stripe $(BUILD)/drv_stripe/final.v
+	bash tools/run_scan_shift.sh drv_top $(SIMCHECKS)/scan_drv_top $(BUILD)/drv_top/final.v $(BUILD)/drv_stripe/final.v
+
+four-state: layout
+	bash tools/run_four_state.sh rtl $(SIMCHECKS)/four_state_rtl
+	bash tools/run_four_state.sh netlist $(SIMCHECKS)/four_state_netlist $(BUILD)/drv_top/final.v $(BUILD)/drv_stripe/final.v
+
+round-trip:
+	bash tools/run_round_trip.sh $(SIMCHECKS)/round_trip
+
+# CI: the benches with mutants and coverage, and the flow from synthesis
+# through routing with its checks, in two lanes side by side. Every step
+# runs, and the count of passed and failed steps ends the log.
+CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
+CI_FLOW_STEPS := synth layout check-layout early check-floorplan equiv scan-shift four-state
 
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; \
-	  fi; \
+	@mkdir -p $(BUILD)/ci; \
+	lane() { \
+	  name=$$1; shift; passed=0; failed=0; failures=""; \
+	  for step in "$$@"; do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	      passed=$$((passed + 1)); \
+	    else \
+	      failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	  done > $(BUILD)/ci/$$name.log 2>&1; \
+	  echo "$$passed $$failed$$failures" > $(BUILD)/ci/$$name.result; \
+	}; \
+	rm -f $(BUILD)/ci/*.result; \
+	lane function $(CI_FUNCTION_STEPS) & lane flow $(CI_FLOW_STEPS) & wait; \
+	passed=0; failed=0; failures=""; \
+	for name in function flow; do \
+	  cat $(BUILD)/ci/$$name.log; \
+	  read lane_passed lane_failed lane_failures < $(BUILD)/ci/$$name.result; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	  failures="$$failures $$lane_failures"; \
 	done; \
-	if [ -n "$$failures" ]; then echo "failed steps:$$failures"; fi; \
+	if [ $$failed -gt 0 ]; then echo "failed steps: $$failures"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# whole sign-off, partition first (outside CI)
-signoff:
-	$(SIGNOFF) run signoff/drv_stripe.toml
-	$(SIGNOFF) run signoff/drv_top.toml
+# Whole sign-off from the layout, partition first, then the project's own
+# checks. Every part runs; the target fails where one fails.
+SIGNOFF_CHECKS := flat-timing vt-share check-floorplan scan-shift four-state round-trip
+
+signoff: layout
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every part passed"
 
 # Synthesis at LANES = 1, 2 and 3, on copies of the RTL with the package changed
 LANES_TRIALS := 1 2 3

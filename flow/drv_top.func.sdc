@@ -117,18 +117,18 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # Ring segment handshake. The request toggle lands on a clk-domain synchronizer and
 # the acknowledge toggle on a ring-domain one.
-set request_stage [get_pins *u_request_sync.first_stage*/D]
-set acknowledge_stage [get_pins *u_acknowledge_sync.first_stage*/D]
+set request_stage [get_pins -hierarchical *u_request_sync.first_stage*/D]
+set acknowledge_stage [get_pins -hierarchical *u_acknowledge_sync.first_stage*/D]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $request_stage
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_stage
 # The held configuration stays still while its update is pending and is taken only
 # after the synchronized request. The held status waits likewise for the
 # synchronized acknowledge.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells *u_segment.config_held*] -to [get_clocks clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells *u_segment.status_held*] -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells -hierarchical *u_segment.config_held*] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells -hierarchical *u_segment.status_held*] -to [get_clocks ring_clk]
 # Hold is not checked across the handshake: each receiving register is a first
 # synchronizer stage or waits for one.
 set_false_path -hold -from [get_clocks ring_clk] -to $request_stage
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_stage
-set_false_path -hold -from [get_cells *u_segment.config_held*] -to [get_clocks clk]
-set_false_path -hold -from [get_cells *u_segment.status_held*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells -hierarchical *u_segment.config_held*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells -hierarchical *u_segment.status_held*] -to [get_clocks ring_clk]

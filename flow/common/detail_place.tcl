@@ -3,6 +3,10 @@
 source [file dirname [info script]]/settings.tcl
 open_stage 7_global_place
 
+# Every input that switches gets its own buffer at the pin, so that the
+# logic behind it sees one known load and driver.
+buffer_ports -inputs
+
 estimate_parasitics -placement
 repair_design
 

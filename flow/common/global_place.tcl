@@ -2,7 +2,12 @@
 
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/port_registers.tcl
 open_stage 6_scan
+
+if {$port_register_strip > 0} {
+  fence_port_registers $port_register_strip
+}
 
 # A first pass for wire length gives the locations that the chains follow
 set place_density 0.70

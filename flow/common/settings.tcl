@@ -9,10 +9,12 @@ source $flow_dir/[dict get {drv_stripe stripe drv_top top} $design]/config.tcl
 
 # Cell libraries
 # Every threshold flavor is read, so that the netlist links whatever mix
-# synthesis chose. Repair is kept off the cells below, SLVT included, as
-# synthesis keeps it out while timing allows.
+# synthesis chose. Repair is kept off the cells below. SLVT is kept out until
+# the clock tree is built, and then serves the paths that the tree's skew and
+# derates push over.
 set flavors {R L SL}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN* *_ASAP7_75t_SL}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*}
+set dont_use_before_tree {*_ASAP7_75t_SL}
 
 proc liberty_files {corner} {
   global platform flavors design
@@ -33,7 +35,9 @@ proc liberty_files {corner} {
   return $files
 }
 
-proc read_libraries {corner} {
+# One corner, or several from the clock tree on: the slow one for setup and
+# the fast one for hold.
+proc read_libraries {corners} {
   global platform flavors design
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach flavor $flavors {
@@ -43,11 +47,28 @@ proc read_libraries {corner} {
   if {$design eq "drv_top"} {
     read_lef $::env(STRIPE_VIEWS)/drv_stripe.lef
   }
-  foreach file [liberty_files $corner] {
-    read_liberty $file
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [liberty_files $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    foreach file [liberty_files $corners] {
+      read_liberty $file
+    }
   }
   source $platform/liberty_suppressions.tcl
 }
+
+# Clock trees and repair, in ps. Port registers must lie within 30 ps of the
+# mean arrival, which is tighter than the 60 ps of skew in a partition.
+set clock_skew_target 30
+set clock_slew_target 60
+# Flat timing reads hold inside a partition a few ps worse than the partition
+# alone, so repair leaves that much.
+set hold_margin 8
 
 # Wires
 # The kit leaves M8 and M9 without resistance, which stops grid analysis;
@@ -59,14 +80,42 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Repair of slews, loads, setup and hold, and legal places for what it added
+proc repair_setup_and_hold {setup_margin} {
+  global hold_margin
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -max_passes 100
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+  detailed_placement
+  check_placement
+}
+
+# Global routing capacity: M2 and M3 carry the cells' pin access, so the
+# router leaves more of them free than of the upper layers.
+proc set_routing_adjustments {} {
+  global top_layer
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.3
+  set_global_routing_layer_adjustment M4-$top_layer 0.15
+}
+
 # Stage databases
-proc open_stage {name} {
-  global results dont_use signal_layers clock_layers
-  read_libraries SS
+# Once the tree is built, the SDC counts port budgets from the tree's mean
+# arrival, so it is read again with clock_tree_built set.
+proc open_stage {name {corners SS}} {
+  global results dont_use dont_use_before_tree signal_layers clock_layers
+  read_libraries $corners
   read_db $results/$name.odb
+  set ::clock_tree_built [expr {[scan $name %d] >= 9}]
   read_sdc $::env(SDC)
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_values
   set_dont_use $dont_use
+  if {!$::clock_tree_built} {
+    set_dont_use $dont_use_before_tree
+  }
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 
@@ -88,5 +137,17 @@ proc report_timing_summary {stage} {
   puts -nonewline $file $summary
   close $file
   puts "$stage: [join [split [string trim $summary] \n] {, }]"
-  report_checks -path_delay max -group_path_count 5 > $results/reports/${stage}_paths.txt
+  report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} > $results/reports/${stage}_paths.txt
+}
+
+# Steps of the router's own, which stand with its other settings apart from
+# the flow. A stage that has none goes on without them.
+proc run_hook {name} {
+  if {![info exists ::env(PNR_HOOKS)]} {
+    return
+  }
+  source $::env(PNR_HOOKS)
+  if {[info commands hook_$name] ne ""} {
+    hook_$name
+  }
 }

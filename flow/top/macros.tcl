@@ -51,11 +51,14 @@ foreach item [lsort -dictionary -index 0 $partitions] slot $slots {
   place_block [lindex $item 1] $x $y $orientation
 }
 
-# Tables at the north end of the column, inside the core and against the
-# west partitions, with their pins facing the rows beside them. Their pins
-# sit on M4 tracks.
+# Tables at the north end of the column, in its middle, with their pins
+# facing the strip of rows on the east. Their pins sit on M4 tracks.
 set core [ord::get_db_core]
-set x [expr {$left + double([[lindex $partitions 0 2] getWidth]) / $micron}]
+set column_west [expr {$left + double([[lindex $partitions 0 2] getWidth]) / $micron}]
+set column_east [expr {$right - double([[lindex $partitions 0 2] getWidth]) / $micron}]
+set table_master [lindex $tables 0 1]
+set x [expr {($column_west + $column_east - double([$table_master getWidth]) / $micron) / 2}]
+set x [expr {round($x / $track_step) * $track_step}]
 set y [expr {double([$core yMax]) / $micron}]
 foreach item [lsort -dictionary -index 0 $tables] {
   set height [expr {double([[lindex $item 1] getHeight]) / $micron}]

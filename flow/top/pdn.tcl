@@ -4,7 +4,8 @@ source [file dirname [info script]]/../common/settings.tcl
 source $flow_dir/common/grid.tcl
 open_stage 4_taps
 
-cell_grid {}
+# The M9 straps are the block's supply pins, where the chip's bumps land
+cell_grid M9
 
 # Via arrays between M6 and M7 and between M8 and M9 keep the cut pitches
 # that the rule deck needs; the default arrays are too dense.
@@ -30,6 +31,7 @@ set pitch [expr {50 * $micron}]
 set pad [expr {8 * $micron}]
 set sources [open $results/power_sources.toml w]
 puts $sources "# Feed points of the bumps, as layer, x and y in um"
+puts $sources {[power]}
 foreach net {VDD VSS} offset {25 50} {
   set straps {}
   foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
