@@ -15,6 +15,8 @@ SYNTH_VERSION := gatesyn 0.19.0
 PNR := laypnr
 PNR_THREADS := 4
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
+# the router's own steps, sourced by the layout stages
+export PNR_HOOKS := tools/pnr_hooks.tcl
 PNR_VERSION := laypnr 0.25.0
 
 # simulation
@@ -32,4 +34,4 @@ EQUIV_VERSION := eqcheck 0.14.0
 TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
 
 # every tool input that a stage hash has to follow
-TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) tools/equiv.sh tools/netlist_ports.py
+TOOL_FILES := tools/tools.mk $(SYNTH_SCRIPT) tools/equiv.sh tools/netlist_ports.py $(PNR_HOOKS) tools/sim_common.sh

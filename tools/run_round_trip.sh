@@ -1,0 +1,28 @@
+#!/usr/bin/env bash
+# Shift round trip of every patch row, measured on the RTL in the workload case of the testbench.
+# usage: tools/run_round_trip.sh OUT [LIMIT]
+set -euo pipefail
+
+out=$1
+limit=${2:-40}
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+source tools/sim_common.sh
+mkdir -p "$out"
+cell_models "$out"
+
+plusargs=$(python3 -c "import json; print(next(p for p in json.load(open('design.json'))['bench']['plusargs'] if p == '+test=workload'))")
+period=$(python3 -c "import json; print(json.load(open('design.json'))['clocks'][0]['period_ns'])")
+
+set +e
+poppy sim $(python3 scripts/design_files.py design.json) tb/drv_tb.sv tb/cells/*.v -f "$out/models/ram.f" \
+  tb/round_trip_monitor.sv tb/round_trip_tb.sv --top round_trip_tb -G LIMIT="$limit" \
+  --threads 4 --timescale 1ns/1ps --seed 1 "$plusargs" +period_ns="$period" > "$out/sim.log" 2>&1
+status=$?
+set -e
+
+# the bench's own verdict counts too
+if ! grep -q -E '^BENCH PASS' "$out/sim.log" && [[ $status -eq 0 ]]; then
+  status=1
+fi
+sim_verdict "round trip" "$out/sim.log" $status "ROUND TRIP"
