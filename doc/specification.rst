@@ -473,10 +473,13 @@ top column register, partition input register                   2
 total, against 40                                               34
 =============================================================  ======
 
-The dividers take one quotient bit a cycle. The partition's unit bench, whose
-stand-in for the top takes 19 cycles from ``peak_valid`` to
-``solve_shift_valid`` (the count of the real top), measures 34 cycles, and
-an assertion in ``drv_stripe`` checks every row of every bench run against 40.
+The dividers take one quotient bit a cycle. The table is the budget of each
+step. On the workload the round trip measures 31 cycles on every row in all
+four partitions (``make round-trip``, from the last accumulator update to the shift in the
+partition's input register, the events of the assertion), so the real top
+takes 16 cycles from ``peak_valid`` to ``solve_shift_valid``. The partition's
+unit bench, whose stand-in for the top takes 19, measures 34. The assertion in
+``drv_stripe`` checks every row of every bench run against 40.
 
 
 Arithmetic summary
@@ -501,11 +504,29 @@ Size, floorplan and clocking
 ============================
 
 ``LANES`` is the sizing parameter in ``drv_pkg``, accepted 1 to 3, planned 2.
-The estimate is 65,000 cells per partition and 27,000 at the top. The first
-synthesis sets the outlines; the figures below are the plan's and are replaced
-by measured ones in the runs record.
+The estimate is 65,000 cells per partition and 27,000 at the top. The design is
+built with LANES = 1, whose partition synthesizes to 77,857 cells, 20% over the
+estimate (LANES = 2 gives 101,981).
 
-With 65,000 cells of about 0.13 um2 and 16 macros of 16.72 x 42 um
+The outlines below come from the layout at 63% starting utilization and are
+fixed from the RTL freeze on (all in um):
+
+==========  ====================  ============================  ===========
+level       die                   core                          die area
+==========  ====================  ============================  ===========
+drv_stripe  245.754 x 129.060     244.674 x 127.980 at (0.540,   31,717 um2
+                                  0.540)
+drv_top     542.268 x 271.140     541.080 x 269.730 at (0.594,   147,031 um2
+                                  0.810)
+==========  ====================  ============================  ===========
+
+The partitions stand at (0.576, 0.576) and (0.576, 139.584) on the west and,
+mirrored about the y axis, at the same heights on the east, which leaves
+channels of 11.868 um and a column of 49.608 um. The column holds the two table
+SRAMs at its north end, in its middle, with a strip of rows on each side. A
+table against a partition would cover a third of that partition's pin edge.
+
+The plan's sizing, for reference: with 65,000 cells of about 0.13 um2 and 16 macros of 16.72 x 42 um
 (11,236 um2 together) at 63% utilization, a partition needs
 (8,450 / 0.63) + 11,236 = 24,650 um2, for example 244 x 128 um. Two partitions
 stacked with a 12 um channel are 268 um high; two such stacks either side of a
@@ -525,8 +546,9 @@ the block pin to every flip-flop and SRAM clock pin, planned as 250 ps above
 the partitions and 350 ps inside. Skew is at most 60 ps within a partition and
 120 ps across the block, measured flat. ``ring_clk`` (5 ns) is asynchronous to
 ``clk``. In the shift mode both clocks run at 10 ns with ``scan_en`` high.
-Partitions route to M6 with their grid on M1 to M6 and supply pins on M6; the
-top routes to M7 and carries power on M8 and M9.
+Partitions route to M6 with their grid on M1 to M6 and supply pins on M6, and
+their signal pins are on M4. The top routes to M7 and carries power on M8 and
+M9, whose straps are the block's supply pins.
 
 Partition budget
 ----------------

@@ -3,9 +3,10 @@ Runs
 ====
 
 One row for each run that decided something, newest last. WNS and TNS are
-setup figures at the slow corner in ps; "placed" figures use ideal clocks and
-placement parasitics. Hold, overflow and DRC stay empty until the clock tree
-and routing exist.
+setup figures at the slow corner in ps and hold is the worst hold slack at the
+fast corner in ps. "Placed" figures use ideal clocks and placement parasitics;
+routed figures are the flow's own on its extraction, and sign-off figures the
+sign-off command's. DRC is the router's count of violations left.
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +57,66 @@ and routing exist.
      - 0.098 at global placement
      - n/a
      - 4,701 cell area, 36,101 instances
+   * - first clock tree (``routing.rst``)
+     - drv_stripe
+     - clock tree
+     - -49.6
+     - -1,575
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - port registers at the pin edge, SLVT barred (``routing.rst``)
+     - drv_stripe
+     - clock tree
+     - -70.0
+     - -16,173
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - SLVT after the tree, routed (``routing.rst``)
+     - drv_stripe
+     - GDS
+     - +13.5
+     - 0
+     - +8.7
+     - none
+     - 0
+     - 13,434 cell area
+   * - first top route, tables against stripe 1 (``routing.rst``)
+     - drv_top
+     - detailed route
+     - +15.5 (global route)
+     - 0
+     - n/a
+     - none
+     - 1,063
+     - n/a
+   * - tables in the middle of a 49.6 um column (``routing.rst``)
+     - drv_top
+     - detailed route
+     - +15.9
+     - 0
+     - +7.1
+     - none
+     - 101
+     - n/a
+   * - partition pins on M4 only (``routing.rst``)
+     - both
+     - GDS
+     - +23.0 / +4.9
+     - 0
+     - +8.3 / +10.3
+     - none
+     - 0
+     - partition die 245.754 x 129.060 um
+   * - first whole sign-off run of the partition, first outline (``signoff.rst``)
+     - drv_stripe
+     - sign-off
+     - +30.8
+     - 0
+     - +4.1
+     - none
+     - 0
+     - 13,434 cell area

@@ -191,7 +191,15 @@ sources.VSS = [
   ["M9", 500.094, 250.000],
 ]
 
-# Crossings: the reset pins and the ring segment's handshake
+# Crossings: the reset pins and the ring segment's handshake. Each partition
+# takes both raw resets at its own pins and synchronizes them itself, which
+# its own run's crossing check verifies; here that part is taken on the reason.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_stripe0", "u_stripe1", "u_stripe2", "u_stripe3"]
+reason = "the partitions' reset pins are asynchronous inputs, each synchronized inside the partition by drv_reset_sync in both clock domains"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]

@@ -13,7 +13,7 @@ SYNTH_VERSION := gatesyn 0.19.0
 
 # place and route, on OpenROAD scripts
 PNR := laypnr
-PNR_THREADS := 4
+PNR_THREADS := 8
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 # the router's own steps, sourced by the layout stages
 export PNR_HOOKS := tools/pnr_hooks.tcl
