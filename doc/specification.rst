@@ -508,8 +508,10 @@ The estimate is 65,000 cells per partition and 27,000 at the top. The design is
 built with LANES = 1, whose partition synthesizes to 77,857 cells, 20% over the
 estimate (LANES = 2 gives 101,981).
 
-The outlines below come from the layout at 63% starting utilization and are
-fixed from the RTL freeze on (all in um):
+The RTL is frozen at commit ``54318b0``: the sign-off runs of both levels
+called for no change to it. A later change needs a reason from a report, a
+review or a failing test. The outlines below come from the layout at 63%
+starting utilization and are fixed from the freeze on (all in um):
 
 ==========  ====================  ============================  ===========
 level       die                   core                          die area
