@@ -120,3 +120,25 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 13,434 cell area
+   * - partition, whole run with the new testbench (``signoff.rst``)
+     - drv_stripe
+     - sign-off, PASS
+     - +30.2
+     - 0
+     - +6.3
+     - none
+     - 0
+     - 13,478 cell area, 31,717 die
+   * - top, first whole run (``signoff.rst``, ``ir.rst``)
+     - drv_top
+     - sign-off
+     - +11.8
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 5,639 cell area, 147,030 die
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option from
+the whole runs of each level; it is the record that later runs are compared
+with.

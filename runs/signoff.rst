@@ -54,3 +54,50 @@ equivalence, RTL            proved to the synthesized netlist; to the RTL 186
 
 Not run in this run: mutants. The DRC deck ran on 65 of the die's 325
 windows, as the command does by default.
+
+Partition, whole run with the new testbench
+===========================================
+
+The whole run on commit ``c513ece`` (layout from the flow of ``42144b5``,
+which the later commits leave unchanged), with mutants and the record,
+passed:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1211 s
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  rtl          7 of 7 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS drv_stripe: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the second run (setup +30.2 ps, hold +6.3 ps, power
+145.9 mW), and ``runs/signoff.csv`` holds them. The mutant figures are in
+``mutants.rst``.
+
+Top, first whole run
+====================
+
+The top's first run, on the routed top with the partition's views, passed
+every check but three (the mutants ran in CI, at 26 of 30 and 12 of 20):
+
+::
+
+    FAIL  crossings    4 of 5 items passed
+            fail reset/rst_n: ring_rst_n reaches u_stripe0.ring_rst_n, which is no flip-flop, ...
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 10.045 % (at most 2), 70.3 mV at u_stripe1 (123.453, 206.124)
+            fail drop/VSS: 11.403 % (at most 2), 79.8 mV at u_stripe3 (418.815, 65.196)
+    PASS  drc          3 of 3 items passed, 4031 s
+            note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF FAIL drv_top (not signed off): 25 passed; failed: crossings, ir, record; open: levels
+
+Setup slack was +11.8 ps and hold slack +10.2 ps over every mode and corner,
+with the partitions timed by their Liberty views. The raw resets reach the
+partitions' reset pins, which the reset scheme takes for flip-flops. Each
+partition synchronizes them itself, which its own crossing check verifies,
+so the top now lists that part under the scheme ``other`` with that reason;
+the crossing check then passed. The IR figure is discussed in ``ir.rst``.
+``levels`` waited for the partition's passing run above.

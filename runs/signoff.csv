@@ -1,0 +1,16 @@
+name,figure,value
+drv_stripe,bench_cycles,33320
+drv_stripe,bench_rate_permille,998
+drv_stripe,cell_area_um2,13478.3
+drv_stripe,core_area_um2,31313.4
+drv_stripe,die_area_um2,31717
+drv_stripe,excepted_endpoints,460
+drv_stripe,exceptions,11
+drv_stripe,hold_slack_ns,0.006254
+drv_stripe,max_delays_ns,0.7407
+drv_stripe,period_ns,0.7407
+drv_stripe,power_mw,145.903
+drv_stripe,setup_slack_ns,0.030221
+drv_stripe,synth_cells,77841
+drv_stripe,timed_endpoints,69156
+drv_stripe,wire_length_um,576691
