@@ -101,3 +101,20 @@ partition synchronizes them itself, which its own crossing check verifies,
 so the top now lists that part under the scheme ``other`` with that reason;
 the crossing check then passed. The IR figure is discussed in ``ir.rst``.
 ``levels`` waited for the partition's passing run above.
+
+Top, run with the record
+========================
+
+After the crossing entry and the partition's passing run, the top ran every
+check but drc (passed in its first run on the same GDS, after 67 minutes) and
+mutants (run in CI: 26 of 30, and 12 of 20 in control logic), and recorded its
+figures:
+
+::
+
+    PASS  levels       1 of 1 items passed
+    OPEN  ir           0 of 2 items passed
+    SIGNOFF PARTIAL drv_top (not signed off): 26 passed; open: ir; not run: mutants, drc
+
+Setup +11.8 ps, hold +10.2 ps, power 615.6 mW on the workload at TT with each
+partition at its own run's 145.9 mW.
