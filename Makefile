@@ -162,6 +162,22 @@ flat-timing: layout
 vt-share: layout
 	$(PYTHON) scripts/vt_share.py $(BUILD)/drv_stripe/final.v $(BUILD)/drv_top/final.v
 
+# The top's static drop from the bumps to the partitions' supply pins, which
+# stands in for the sign-off drop check at the top (see runs/ir.rst). It takes
+# the power figures of both levels' sign-off runs.
+.PHONY: grid-drop
+GRID_DROP_SUPPLY := 0.7
+grid-drop: layout
+	@mkdir -p $(BUILD)/signoff/grid_drop
+	$(PYTHON) scripts/grid_drop.py --def $(BUILD)/drv_top/final.def \
+	  --lef $(STRIPE_VIEWS)/drv_stripe.lef --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
+	  --config signoff/drv_top.toml --top-limits signoff/drv_top.limits.toml \
+	  --partition-limits signoff/drv_stripe.limits.toml \
+	  --partition-report $(BUILD)/signoff/drv_stripe/report.json \
+	  --top-power $(BUILD)/signoff/drv_top/power/instances.tsv \
+	  --rules $(PLATFORM)/rcx_patterns.rules --rc $(PLATFORM)/setRC.tcl \
+	  --supply $(GRID_DROP_SUPPLY) --report $(BUILD)/signoff/grid_drop/report.txt
+
 # Scan shift through every chain and a four-state reset run on the routed
 # netlists, and the shift round trip measured on the workload in the RTL
 SIMCHECKS := $(BUILD)/simchecks
@@ -213,7 +229,7 @@ ci:
 
 # Whole sign-off from the layout, partition first, then the project's own
 # checks. Every part runs; the target fails where one fails.
-SIGNOFF_CHECKS := flat-timing vt-share check-floorplan scan-shift four-state round-trip
+SIGNOFF_CHECKS := flat-timing vt-share check-floorplan scan-shift four-state round-trip grid-drop
 
 signoff: layout
 	@failed=""; \
