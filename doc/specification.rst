@@ -552,6 +552,36 @@ Partitions route to M6 with their grid on M1 to M6 and supply pins on M6, and
 their signal pins are on M4. The top routes to M7 and carries power on M8 and
 M9, whose straps are the block's supply pins.
 
+Power grid and bumps
+--------------------
+
+The block takes both rails from the chip's bumps, which land on its M9
+straps. Each rail has a bump every 50 um in x and y. The bumps stand in rows
+25 um apart, VDD and VSS taking turns, and the array is centred on the die:
+columns at x = 21.134 + 50 i um (i = 0 to 10) and rows at y = 10.570 + 25 j um
+(j = 0 to 10), VDD on even j. Each pad is 16 um square, and the drop analysis
+feeds a rail at each of its M9 straps under a pad (within 8 um of the pad's
+centre line), 198 points on VDD and 165 on VSS.
+
+=====  ==============================  ========  ================  =========
+layer  grid                            width um  pitch um (pair)   direction
+=====  ==============================  ========  ================  =========
+M1/M2  cell rails, both levels         0.018     row               along rows
+M5     straps, both levels             0.12      2.16              vertical
+M6     straps and partition pins       0.288     4.32              horizontal
+M7     top straps                      0.544     10.8              vertical
+M8     top straps                      1.6       5.4               horizontal
+M9     top straps, the block's pins    1.6       5.4               vertical
+=====  ==============================  ========  ================  =========
+
+The drop limit is 3% per rail at 3 mW per SRAM, shared 2% to the top (from
+the bumps to the partitions' M6 pins and the top's own cells) and 1% inside a
+partition, whose own analysis starts at its pins. At the typical corner the
+block draws 616 mW, 4.2 W/mm2, so each rail carries about 0.88 A over 0.147
+mm2. M8 and M9 at 5.4 um pitch and rows of alternating rails keep both rails
+within 36 um of every die edge; runs/ir.rst gives the figures of the first grid
+at 10.8 um pitch with a checkerboard of bumps, which missed the top's share.
+
 Partition budget
 ----------------
 

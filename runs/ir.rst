@@ -36,12 +36,76 @@ column cells, y 260 to 271      672.0 mV
 
 With M9 ideal, current through the M6 to M7 vias over the partition could not
 drop cells in the channel by more than the partition's own node. The analysis
-takes a hardened block's current in through the M1 nodes nearest to it, so
-its figure does not describe the block's supply path. The item stands in
-``signoff/pending`` as a fault of the command. A check of our own that spreads
-each partition's current over its supply straps is not written yet, so the
-top's drop to the partition pins is not measured; only the top's own cells in
-the column are, at up to 1.5% in the sign-off run.
+takes a hardened block's current in through the M1 node nearest to its centre
+(``ir/VDD.voltage.csv`` lists ``u_stripe1,VDD,M1,123.4530,206.1240``), so its
+figure does not describe the block's supply path. The item stands in
+``signoff/pending`` as a fault of the command.
 
-The partition's own drop, fed over its supply pins, is 0.27% on VDD and 0.23%
-on VSS against its 1%.
+Own check in its place
+======================
+
+``make grid-drop`` (``scripts/grid_drop.py``) stands in for the command's check
+at the top. It solves each rail's M6 to M9 grid from ``final.def`` as a
+resistor network, with the kit's sheet resistances (extraction rules) and cut
+resistances (layer RC settings). Each partition draws the power of its own
+sign-off run spread evenly over the V6 landings on its M6 pins, where the
+partition's own analysis starts. Each top cell draws its power from the top's
+sign-off run at the nearest node of the top's M6 straps, and each SRAM over
+the M6 nodes above it, with the 3 mW estimate added. The bumps' feed points
+are held at the supply. The check compares the worst drop with the top's share
+(2%), and that drop plus the partition's own with the sum of both shares (3%).
+It leaves out the drop below M6 of the top's own cells.
+
+On the layout of the recorded run it failed by more than twice the share:
+
+::
+
+    u_stripe0 pins: worst 34.27 mV (4.896%) at (3.3, 6.9); with the partition's own 0.272%: 5.168%
+    top M6 straps: worst 20.54 mV (2.934%) at (3.3, 131.8)
+    grid-drop: FAIL: top grid VDD 3.065%, VSS 4.896% against 2.0%; with the partition's 0.272% against 3.0% in all
+
+So the top's grid misses its share whatever the command's model of a
+partition. The block draws 4.2 W/mm2 at the typical corner, and the worst
+nodes lay at the die's corners, 70 um from the nearest VSS bump of the
+checkerboard (VDD at 25 + 50 i, VSS at 50 + 50 i in both axes). Holding single
+layers ideal in a copy of the script showed where the drop came from: with M8
+and M9 ideal the partitions' pins fell by 1 to 2 mV, with M7, V6 and V7 ideal
+VSS still fell by 17 mV at the corner. The lateral path in M8 and M9 and the
+distance to the bumps carried most of it.
+
+Two changes followed, both in ``flow/top/pdn.tcl``. M8 and M9 straps went from
+10.8 to 5.4 um pitch at the same 1.6 um width (1.1 um between the rails, where
+the LEF asks 1.0 beside wide metal). The bumps went from the checkerboard to
+rows 25 um apart with the rails taking turns, each rail still on a 50 um
+pitch, and the array centred on the die, so that both rails lie within 36 um
+of every edge. The check's runs, the first on the recorded run's layout and
+power, the others on the new layout and the top's power figures from
+``signoff run --only power,ir`` on it:
+
+===============================  =========  =========  ==============
+grid and bumps                   VDD        VSS        verdict
+===============================  =========  =========  ==============
+10.8 um, checkerboard            3.065%     4.896%     fail
+5.4 um, checkerboard             1.624%     2.759%     fail
+5.4 um, alternating rows         0.829%     1.118%     pass
+===============================  =========  =========  ==============
+
+The second row, on the new grid with the checkerboard's feed points written
+into a copy of the configuration, is also the check's run on a bad input. A
+feed point that lies on no M9 strap fails it too. The
+partition's own drop, fed over its supply pins, is 0.27% on VDD and 0.23% on
+VSS against its 1%, so the worst rail reaches 1.39% of the 3% in all.
+
+The command's own check on the new layout reads 5.90% on VDD and 5.73% on VSS
+(from 10.0% and 11.4%), still at the one node of a partition's centre:
+
+::
+
+    fail drop/VDD: 5.9043 % (at most 2), 41.3 mV at u_stripe0 (123.453, 65.196)
+    fail drop/VSS: 5.7291 % (at most 2), 40.1 mV at u_stripe2 (418.815, 206.124)
+    note: static, with ideal supplies: VDD at the 198 points of power.sources; VSS at the 165 points of power.sources
+
+Its worst cell of the top is a filler in the channel beside ``u_stripe1``, at
+12.5 mV (1.78%), next to the rails that carry that partition's current in its
+model. The row in ``signoff/pending`` stays, with ``make grid-drop`` standing
+in for it.
