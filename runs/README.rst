@@ -138,6 +138,24 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 5,639 cell area, 147,030 die
+   * - top grid at 5.4 um, bump rows of alternating rails (``ir.rst``)
+     - drv_top
+     - GDS
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - 0
+     - drop 0.83% / 1.12% (own check), from 3.07% / 4.90%
+   * - ``make signoff`` from a clean checkout (``signoff.rst``)
+     - both
+     - sign-off: partition PASS, top open on mutants and the command's IR
+     - +30.2 / +19.5
+     - 0
+     - +6.3 / +8.0
+     - none
+     - 0
+     - 5,520 cell area at the top, 39,414 cells
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

@@ -59,3 +59,10 @@ count, and 97 is a reset value that the clear at every row start overwrites.
 
 At the top the new checks moved which run catches some mutants, not the
 figures: 26 of 30 (pass) and 12 of 20 in control logic, still under 14.
+
+The check's note suggested more time for its proof ("patience = 3 triples
+every time-out"). With ``patience = 3`` in a trial copy of the top's
+configuration (``--only mutants``), the proof's synthesis of the top finished
+(819 s, 11.7 GB) and the survivors were tried, but none was decided ("0 others
+proved equivalent"), and the draw gave 12 of 20 again. The setting was not
+kept, since it only lengthens a run.

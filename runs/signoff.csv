@@ -16,16 +16,16 @@ drv_stripe,timed_endpoints,69156
 drv_stripe,wire_length_um,576691
 drv_top,bench_cycles,33320
 drv_top,bench_rate_permille,998
-drv_top,cell_area_um2,5638.76
+drv_top,cell_area_um2,5519.52
 drv_top,core_area_um2,145946
 drv_top,die_area_um2,147031
 drv_top,excepted_endpoints,660
 drv_top,exceptions,13
-drv_top,hold_slack_ns,0.010172
+drv_top,hold_slack_ns,0.008009
 drv_top,max_delays_ns,0.7407
 drv_top,period_ns,0.7407
-drv_top,power_mw,615.617
-drv_top,setup_slack_ns,0.011782
+drv_top,power_mw,615.73
+drv_top,setup_slack_ns,0.019467
 drv_top,synth_cells,29404
 drv_top,timed_endpoints,31854
-drv_top,wire_length_um,362741
+drv_top,wire_length_um,360005
