@@ -214,6 +214,20 @@ class Network:
             self.owners.append(self.wires[wire][5])
         return self.nodes[key]
 
+    def pin_spans(self, owner):
+        """Landings on each supply pin of a partition, in order along the pin."""
+        on_wire = defaultdict(list)
+        for (wire, along), node in self.nodes.items():
+            if self.wires[wire][5] == owner:
+                on_wire[wire].append((along, node))
+        spans = []
+        for wire, points in on_wire.items():
+            layer, left, bottom, right, top, _ = self.wires[wire]
+            if layer not in HORIZONTAL:
+                fail(f"supply pin of {owner} on {layer} runs across the rows, which this check does not read")
+            spans.append((wire, left, right, sorted(points)))
+        return spans
+
     def connect_along_wires(self, sheet):
         on_wire = defaultdict(list)
         for (wire, along), node in self.nodes.items():
@@ -256,6 +270,30 @@ def solve(count, edges, fixed, loads):
     drop = numpy.zeros(count)
     drop[free] = solution
     return drop
+
+
+def pin_worst(network, spans, per_unit, sheet, drop):
+    """Worst drop along a partition's pins, between and beyond the landings."""
+    worst = (-1.0, 0.0, 0.0)
+    for wire, left, right, points in spans:
+        layer, _, bottom, _, top, _ = network.wires[wire]
+        ohms_per_unit = sheet[layer] / (top - bottom)
+        sag = per_unit * ohms_per_unit
+        y = (bottom + top) / 2 / DISTANCE_UNITS
+        pieces = [(points[0][0] - left, drop[points[0][1]], points[0][0], -1),
+                  (right - points[-1][0], drop[points[-1][1]], points[-1][0], 1)]
+        for stub, start, along, sign in pieces:
+            value = start + sag * stub * stub / 2
+            worst = max(worst, (value, (along + sign * stub) / DISTANCE_UNITS, y))
+        for (first, node_a), (second, node_b) in zip(points, points[1:]):
+            span = second - first
+            if span <= 0:
+                continue
+            slope = (drop[node_b] - drop[node_a]) / span
+            peak = min(max(span / 2 + slope / sag, 0.0), span)
+            value = drop[node_a] + slope * peak + sag / 2 * peak * (span - peak)
+            worst = max(worst, (value, (first + peak) / DISTANCE_UNITS, y))
+    return worst
 
 
 def main():
@@ -318,6 +356,7 @@ def main():
         network = Network(wires[net] + pin_wires[net])
 
         # Vias between the top layers
+        reached = set()
         for name, x, y in via_points[net]:
             if name not in vias:
                 fail(f"{net} via {name} has no definition in {args.def_path}")
@@ -331,6 +370,7 @@ def main():
             if lower is None or upper is None:
                 fail(f"{net} via {name} at ({x / DISTANCE_UNITS}, {y / DISTANCE_UNITS}) lands on no {bottom} or {top} wire")
             network.edges.append((network.node(lower, x, y), network.node(upper, x, y), count / cuts[cut]))
+            reached.add(network.wires[lower][5])
 
         # Feed points on the M9 straps
         fixed = set()
@@ -342,16 +382,27 @@ def main():
             fixed.add(network.node(wire, *point))
         network.connect_along_wires(sheet)
 
-        # Loads: partitions over their pin nodes, top cells at the nearest top M6 node
+        # Loads: partitions along their pins, top cells at the nearest top M6 node
         loads = defaultdict(float)
+        pin_spans = {}
         owners = numpy.array(network.owners)
         positions = numpy.array(network.positions)
         for name in partitions:
-            nodes = numpy.flatnonzero(owners == name)
-            if len(nodes) == 0:
+            if name not in reached:
                 fail(f"{net}: no via reaches a supply pin of {name}")
-            for node in nodes:
-                loads[int(node)] += partition_mw / 1000.0 / args.supply / len(nodes)
+            # A partition draws evenly along its pins. Between two landings
+            # half of a piece's current goes to each end, and the stubs beyond
+            # the first and last landing go wholly to it.
+            spans = network.pin_spans(name)
+            length = sum(right - left for _, left, right, _ in spans)
+            per_unit = partition_mw / 1000.0 / args.supply / length
+            for wire, left, right, points in spans:
+                alongs = [along for along, _ in points]
+                for index, (along, node) in enumerate(points):
+                    before = (along - alongs[index - 1]) / 2 if index > 0 else along - left
+                    after = (alongs[index + 1] - along) / 2 if index + 1 < len(points) else right - along
+                    loads[node] += per_unit * (before + after)
+            pin_spans[name] = (spans, per_unit)
         m6_nodes = numpy.array(sorted({index for (wire, _), index in network.nodes.items()
                                        if network.wires[wire][0] == "M6" and network.wires[wire][5] == "top"}))
         if len(m6_nodes) == 0:
@@ -399,13 +450,13 @@ def main():
                      f"{len(fixed)} feed points, {drawn * 1000:.1f} mA drawn")
         net_worst = 0.0
         for name in sorted(partitions):
-            nodes = numpy.flatnonzero(owners == name)
-            node = nodes[drop[nodes].argmax()]
-            millivolts = drop[node] * 1000
+            spans, per_unit = pin_spans[name]
+            volts, x, y = pin_worst(network, spans, per_unit, sheet, drop)
+            millivolts = volts * 1000
             net_worst = max(net_worst, millivolts)
             total_pct = millivolts / args.supply / 10 + partition_drop_pct
             lines.append(f"  {name} pins: worst {millivolts:.2f} mV ({millivolts / args.supply / 10:.3f}%) "
-                         f"at ({positions[node][0]:.1f}, {positions[node][1]:.1f}); "
+                         f"at ({x:.1f}, {y:.1f}); "
                          f"with the partition's own {partition_drop_pct:.3f}%: {total_pct:.3f}%")
         node = m6_nodes[drop[m6_nodes].argmax()]
         millivolts = drop[node] * 1000
