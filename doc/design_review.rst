@@ -128,3 +128,39 @@ Second review
      - An update sent while ``rst_n`` alone was asserted was silently dropped, since the clk side followed the toggle.
      - The ring side keeps an update pending until it is acknowledged and sends it again after a clk reset. Updates while one is pending are refused and flagged.
      - ``test=resets``
+
+Power grid review
+=================
+
+The top's grid and bump array changed after the first sign-off runs, so that
+part of the specification was reviewed again, against the requirements only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - P1
+     - medium
+     - VSS has 55 bumps to VDD's 66 and governs. Its weakest points are on the north and south edges between bump columns, about 44 um from the nearest VSS bump, where a mesh estimate gave 1.6 times VDD's worst drop.
+     - No change to the array, since VSS meets the top's 2% (1.21% at (541.2, 2.6)). The specification now reports both rails and names VSS as the governing one.
+     - ``make grid-drop``
+   * - P2
+     - medium
+     - The technology LEF gives no resistance and the layer settings stop at M7, so the share of the drop rested on an unstated M8 and M9 resistance. VSS stays under 2% only below about 0.59 ohm per square on M8 and M9.
+     - The specification states the values the check uses (M8 0.338, M9 0.356 ohm per square, from the kit's extraction rules). At the command's 0.401 the check reads 1.32% on VSS.
+     - ``make grid-drop``; the sensitivity run in the IR record
+   * - P3
+     - low
+     - Neither level counted the drop along a partition's M6 pins between the top's landings, nor on the pin ends fed from one side (up to 2.3 mV at a partition's edge).
+     - The top's check now spreads each partition's current along its pins and reports the worst point between landings and at the pin ends, in the top's share. The drop rose from 1.12% to 1.21% on VSS.
+     - ``make grid-drop``
+   * - P4
+     - low
+     - The count of feed points depends on the M9 strap offset, which the specification did not give.
+     - The specification gives the offset of every strap layer. The grid script sets them, so the 198 and 165 feed points are fixed.
+     - ``flow/top/pdn.tcl``, ``make grid-drop``

@@ -563,24 +563,36 @@ columns at x = 21.134 + 50 i um (i = 0 to 10) and rows at y = 10.570 + 25 j um
 feeds a rail at each of its M9 straps under a pad (within 8 um of the pad's
 centre line), 198 points on VDD and 165 on VSS.
 
-=====  ==============================  ========  ================  =========
-layer  grid                            width um  pitch um (pair)   direction
-=====  ==============================  ========  ================  =========
-M1/M2  cell rails, both levels         0.018     row               along rows
-M5     straps, both levels             0.12      2.16              vertical
-M6     straps and partition pins       0.288     4.32              horizontal
-M7     top straps                      0.544     10.8              vertical
-M8     top straps                      1.6       5.4               horizontal
-M9     top straps, the block's pins    1.6       5.4               vertical
-=====  ==============================  ========  ================  =========
+=====  ==============================  ========  =========  ==========  ==========
+layer  grid                            width um  pitch um   VSS offset  direction
+                                                 (pair)     um
+=====  ==============================  ========  =========  ==========  ==========
+M1/M2  cell rails, both levels         0.018     row                    along rows
+M5     straps, both levels             0.12      2.16       1.08        vertical
+M6     straps and partition pins       0.288     4.32       1.44        horizontal
+M7     top straps                      0.544     10.8       2.7         vertical
+M8     top straps                      1.6       5.4        2.7         horizontal
+M9     top straps, the block's pins    1.6       5.4        2.7         vertical
+=====  ==============================  ========  =========  ==========  ==========
+
+Offsets count from the core's corner, and VDD lies half a pitch beyond VSS,
+so M8 and M9 keep 1.1 um between the rails where the LEF asks 1.0 um beside
+wide metal.
 
 The drop limit is 3% per rail at 3 mW per SRAM, shared 2% to the top (from
 the bumps to the partitions' M6 pins and the top's own cells) and 1% inside a
 partition, whose own analysis starts at its pins. At the typical corner the
 block draws 616 mW, 4.2 W/mm2, so each rail carries about 0.88 A over 0.147
-mm2. M8 and M9 at 5.4 um pitch and rows of alternating rails keep both rails
-within 36 um of every die edge; runs/ir.rst gives the figures of the first grid
-at 10.8 um pitch with a checkerboard of bumps, which missed the top's share.
+mm2. VSS has 55 bumps to VDD's 66, about 16 mA a bump against 13, and it
+governs. Its weakest points are on the north and south edges between bump
+columns, 35.6 um in from the edge and about 44 um from the nearest VSS bump.
+The drop along a partition's M6 pins between the top's landings belongs to the
+top's share, since the partition's analysis takes its pins as ideal. The top's
+check uses the kit's sheet resistances from its extraction rules (M6 0.380, M7
+0.400, M8 0.338 and M9 0.356 ohm per square) and cut resistances from its
+layer settings (V6 and V7 8.2 ohm, V8 6.3 ohm). The run record "IR drop at
+the top" gives the figures for both rails, and those of the first grid at
+10.8 um pitch with a checkerboard of bumps, which missed the top's share.
 
 Partition budget
 ----------------

@@ -146,7 +146,7 @@ sign-off command's. DRC is the router's count of violations left.
      - n/a
      - none
      - 0
-     - drop 0.83% / 1.12% (own check), from 3.07% / 4.90%
+     - own drop check 0.83% / 1.12%, from 3.07% / 4.90%; 0.97% / 1.21% with the current spread along the pins
    * - ``make signoff`` from a clean checkout (``signoff.rst``)
      - both
      - sign-off: partition PASS, top open on mutants and the command's IR

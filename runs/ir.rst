@@ -56,6 +56,13 @@ are held at the supply. The check compares the worst drop with the top's share
 (2%), and that drop plus the partition's own with the sum of both shares (3%).
 It leaves out the drop below M6 of the top's own cells.
 
+The first version of the check put each partition's current at the V6
+landings on its pins. The version in the repository spreads it evenly along
+the pins, as the partition's M5 straps draw it, and reports the worst point
+between two landings and at the ends of the pins beyond the first and last
+landing, which are fed from one side only. The figures below the table come
+from that version.
+
 On the layout of the recorded run it failed by more than twice the share:
 
 ::
@@ -83,7 +90,7 @@ power, the others on the new layout and the top's power figures from
 ``signoff run --only power,ir`` on it:
 
 ===============================  =========  =========  ==============
-grid and bumps                   VDD        VSS        verdict
+grid and bumps (first version)   VDD        VSS        verdict
 ===============================  =========  =========  ==============
 10.8 um, checkerboard            3.065%     4.896%     fail
 5.4 um, checkerboard             1.624%     2.759%     fail
@@ -94,7 +101,23 @@ The second row, on the new grid with the checkerboard's feed points written
 into a copy of the configuration, is also the check's run on a bad input. A
 feed point that lies on no M9 strap fails it too. The
 partition's own drop, fed over its supply pins, is 0.27% on VDD and 0.23% on
-VSS against its 1%, so the worst rail reaches 1.39% of the 3% in all.
+VSS against its 1%.
+
+With the current spread along the pins the new layout reads 0.97% on VDD and
+1.21% on VSS, the worst points at the ends of pins and at the south edge
+between VSS bumps, and 1.48% in all with the partition's own drop. The
+checkerboard's feed points on the new grid read 1.82% and 2.67% and fail.
+
+::
+
+    u_stripe3 pins: worst 8.47 mV (1.210%) at (541.2, 2.6); with the partition's own 0.272%: 1.482%
+    top M6 straps: worst 7.69 mV (1.099%) at (273.3, 265.8)
+    grid-drop: PASS: top grid VDD 0.966%, VSS 1.210% against 2.0%; with the partition's 0.272% against 3.0% in all
+
+The check takes M8 and M9 at 0.338 and 0.356 ohm per square from the kit's
+extraction rules. The command takes 0.401 for both (its script sets M7 to M9
+alike). With those values, in a copy of the script, the drop is 1.04% on VDD
+and 1.32% on VSS.
 
 The command's own check on the new layout reads 5.90% on VDD and 5.73% on VSS
 (from 10.0% and 11.4%), still at the one node of a partition's centre:
