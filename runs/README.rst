@@ -147,7 +147,7 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - own drop check 0.83% / 1.12%, from 3.07% / 4.90%; 0.97% / 1.21% with the current spread along the pins
-   * - ``make signoff`` from a clean checkout (``signoff.rst``)
+   * - ``make signoff`` from a clean checkout, then in one run on ``0584811`` (``signoff.rst``)
      - both
      - sign-off: partition PASS, top open on mutants and the command's IR
      - +30.2 / +19.5

@@ -171,3 +171,24 @@ flat clock, SS              insertion 417.1 ps at most, skew 46.4 ps in each
                             partition and 52.2 ps across the block
 SLVT share                  20.9% in the partition, 13.3% at the top
 ==========================  ==================================================
+
+One run on one commit
+=====================
+
+``make signoff`` then ran uninterrupted in a fresh clone of commit
+``0584811``, from synthesis to the last project check, in 6,236 s on an
+otherwise idle machine. Every figure equals the runs above, and the record
+check now compares them:
+
+::
+
+    SIGNOFF PASS drv_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS  drc          3 of 3 items passed, 3653 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN drv_top (not signed off): 28 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults
+    grid-drop: PASS: top grid VDD 0.966%, VSS 1.210% against 2.0%; with the partition's 0.272% against 3.0% in all
+    signoff: every part passed
+
+An earlier start of the same run, beside a CI run, lost the partition's
+sign-off process to the machine's out-of-memory killer, so sign-off and CI
+are not run side by side at full size.
