@@ -64,7 +64,7 @@ First review
      - medium
      - A table write took the whole ring and could land in either table near the swap.
      - A scoped update writes the top segment only. Writes name their table, writes to the active table are dropped, and the swap waits for a complete table.
-     - ``test=swaths``
+     - ``test=swaths``, and ``test=gaps`` (each table marked while the input waits between swaths)
    * - R10
      - high
      - Asserting one reset alone could fire, drop or replay a transfer between the ring and clk domains.
