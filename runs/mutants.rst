@@ -66,3 +66,46 @@ configuration (``--only mutants``), the proof's synthesis of the top finished
 (819 s, 11.7 GB) and the survivors were tried, but none was decided ("0 others
 proved equivalent"), and the draw gave 12 of 20 again. The setting was not
 kept, since it only lengthens a run.
+
+Tables marked between swaths
+============================
+
+One survivor looked reachable on a closer reading. Mutant 103 is reported as
+"bit 2 of 'line + 1'b1' inverted" in the split's line counter. Read as the
+sum of every increment, it would make each patch row end four lines early, so
+that row 0 of a swath would be requested, and the table swap decided, before
+the last lines of the previous swath had been taken. The specification asks
+for the opposite: row 0 waits until the swath's first quad word is waiting, so
+that the swap and the swath length are decided as late as possible.
+
+The testbench gained ``test=gaps`` for that rule. It runs the ``swaths`` case,
+and for every swath after the first it holds the input once the previous
+swath has been taken, and only then writes the new swath length and table,
+marks the table complete and reads the status back. The swath must then swap
+and use its own priors and length. The test passes on the RTL in the
+simulator and in the sign-off bench. On hand-made copies of the split that
+request row 0 early (the increment with bit 2 inverted, or no wait for a quad
+word), it fails on the read-back after the gap (``swap_count 1, expected 2``)
+and on thousands of detector beats.
+
+It does not catch mutant 103. A trace of the mutated split's line register
+showed why. The mutated bit is on the register's hold path, which is taken in
+every accepted beat but the line's last, so bit 2 toggles within each line.
+At beat 127, the only beat at which the counter is read, the trace gave 4, 1,
+6, 3, 0, 5, 2, 7, 12, 9, 14, 11, 8, 13, 10, 15 for lines 0 to 15: the value
+is 15 on the sixteenth line only, and every row still ends there. The other seven
+control survivors also pass the new test. The control figure stays at 12 of
+20, and the row stays in ``signoff/pending`` after four attempts.
+
+With the new test, ``signoff run signoff/drv_top.toml --only
+bench,coverage,mutants`` gave:
+
+::
+
+    PASS  bench        15 of 15 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 108 s
+    OPEN  mutants      1 of 2 items passed, 1155 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+            note: survivors were not tried for differences that no output uses: the design is too large
+
+The draw over all modules stays at 26 of 30 (86.7%, passing).
