@@ -132,3 +132,21 @@ Its worst cell of the top is a filler in the channel beside ``u_stripe1``, at
 12.5 mV (1.78%), next to the rails that carry that partition's current in its
 model. The row in ``signoff/pending`` stays, with ``make grid-drop`` standing
 in for it.
+
+Tried again
+===========
+
+The command's IR item was run once more on the same layout
+(``signoff run signoff/drv_top.toml --only power,ir``, version 1.6d, the
+version of every run above). It gave the same figures, 5.9043% on VDD and
+5.7291% on VSS, and its voltage file still lists each partition as one M1
+node at its centre:
+
+::
+
+    u_stripe0,VDD,M1,123.4530,65.1960,0.658670
+    u_stripe1,VDD,M1,123.4530,206.1240,0.659887
+    u_stripe2,VDD,M1,418.8150,206.1240,0.682652
+    u_stripe3,VDD,M1,418.8150,65.1960,0.681356
+
+The pending row stays as it was.
