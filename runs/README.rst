@@ -156,6 +156,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 5,520 cell area at the top, 39,414 cells
+   * - ``make signoff`` from a clean checkout of ``7897ca8``, with the gap test (``signoff.rst``, ``mutants.rst``)
+     - both
+     - sign-off: partition PASS, top open on mutants and the command's IR
+     - +30.2 / +19.5
+     - 0
+     - +6.3 / +8.0
+     - none
+     - 0
+     - unchanged; top control mutants 12 of 20 again
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

@@ -192,3 +192,32 @@ check now compares them:
 An earlier start of the same run, beside a CI run, lost the partition's
 sign-off process to the machine's out-of-memory killer, so sign-off and CI
 are not run side by side at full size.
+
+After the gap test
+==================
+
+With ``test=gaps`` added to the testbench, ``make signoff`` ran again in a
+fresh clone of commit ``7897ca8``, in 6,161 s on an otherwise idle machine.
+The clone lay outside the project's usual folder, so the command found no
+locked limits beside it and marked ``lock`` not applicable; the limits in
+``signoff/`` were checked against the lock in the working copy
+(``signoff lock``: LOCK PASS). The layout was rebuilt from synthesis and
+every figure equals the run on ``0584811``:
+
+::
+
+    SIGNOFF PASS drv_stripe: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    PASS  bench        15 of 15 items passed, 154 s
+    PASS  coverage     3 of 3 items passed, 215 s
+    OPEN  mutants      1 of 2 items passed, 1335 s
+    OPEN  ir           0 of 2 items passed, 1399 s
+    PASS  drc          3 of 3 items passed, 3356 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN drv_top (not signed off): 27 passed; open: mutants, ir; not applicable: lock, frozen, antenna, rebuilt, faults
+    SS func setup worst     11.1 ps  total        0.0 ps
+    FF func hold  worst      2.3 ps  total        0.0 ps
+    grid-drop: PASS: top grid VDD 0.966%, VSS 1.210% against 2.0%; with the partition's 0.272% against 3.0% in all
+    signoff: every part passed
+
+The top's coverage is 100% of lines and 99.6% of branches, the partition's
+99.4% and 98.7%.
