@@ -169,7 +169,7 @@ Stripe segment (97 bits, one per partition)
 =========  ===================  ======  ========  ==========================================================
 bits       field                kind    reset     meaning
 =========  ===================  ======  ========  ==========================================================
-23:0       ``floor``            config  0         reserved: held and transferred, no function in this design
+23:0       ``floor``            config  0         vote floor F of the arbitration change; held and transferred, no function in the frozen build
 47:24      ``height0``          status  0         height TH of reference 0 for the last patch row fitted
 71:48      ``height1``          status  0         reference 1, as above
 95:72      ``height2``          status  0         reference 2, as above

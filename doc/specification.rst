@@ -255,6 +255,43 @@ Vote
 m = median(v0, v1, v2), and d = t - m clipped to -128 to +127 (two's
 complement byte). The output pixel is {d, m}.
 
+Vote with a floor (arbitration change)
+--------------------------------------
+
+The arbitration change is built as an ECO on the frozen partition (``eco/``,
+``make eco``). It leaves a reference whose correlation peak is weak out of the
+vote. The floor F is the 24-bit ``floor`` field of the partition's own ring
+segment, so each partition has its own floor. In the cycle in which row p's fit
+completes (the cycle before ``peak_valid`` rises), the partition compares each
+reference's height h_k (truncation TH) with the floor held in the clk domain
+in that cycle. Reference k is weak for row p when h_k < F, unsigned. A floor
+written later does not change the flags of a row that is already fitted.
+
+The three weak flags join row p's shift in the pending set and travel with
+every pixel of row p through the lane, so each output pixel is voted with the
+flags of its own row, also while the previous row's last pixels are still in
+the lane. The vote then takes:
+
+==================  ===========================================================
+weak references     voted reference m
+==================  ===========================================================
+none                median(v0, v1, v2)
+one, k              (v_a + v_b) >> 1 over the other two (**truncation TV**,
+                    rounding down)
+two                 v of the one reference that is not weak
+all three           median(v0, v1, v2)
+==================  ===========================================================
+
+and d = t - m clipped as before. With all three weak no reference is trusted
+more than another, so the vote falls back to the median. The floor resets to
+0, and no height is below 0, so with the floor at its reset value the ECO
+build gives exactly the frozen build's output. The heights read back through
+the ring, the peaks, the shifts and the timing of every port are unchanged.
+
+For example, with F = 4,000 and heights (9,120, 3,650, 7,400) reference 1 is
+weak, and pixels with v = (100, 140, 104) vote m = (100 + 104) >> 1 = 102,
+where the frozen build takes the median 104.
+
 Result FIFO
 -----------
 
@@ -272,8 +309,8 @@ Pending set
 and the resampler. A solved shift that arrives while the resampler still works
 on the previous row waits in a one-deep pending set together with that row's
 first/last-row flags. The heights go from the fit to the ring segment
-directly, since nothing else in the partition uses them; a change that uses
-them in the vote must add them to the pending set. The resampler takes the pending set
+directly, since nothing else in the frozen partition uses them. The
+arbitration change adds the row's three weak flags to the pending set. The resampler takes the pending set
 when it finishes its row. A third row cannot arrive, because its load needs the
 lines that the current resampling holds.
 
@@ -498,6 +535,7 @@ q             sign floor(32 abs(R - L) / D)             -32 to +32
 solver        sign floor(abs(num) / den), saturated     8 bits signed
 TR            (top (64 - fy) + bottom fy + 2048) >> 12  8 bits
 vote          clip(t - median, -128, 127)               8 bits signed
+TV            (v_a + v_b) >> 1 (arbitration change)     8 bits
 ============  ========================================  ============================
 
 Size, floorplan and clocking
