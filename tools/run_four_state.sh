@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of drv_top on the RTL or on the layout netlists.
-# usage: tools/run_four_state.sh rtl OUT
+# usage: tools/run_four_state.sh rtl OUT [DESIGN_JSON]
 #        tools/run_four_state.sh netlist OUT TOP_NETLIST PARTITION_NETLIST
 set -euo pipefail
 
@@ -15,7 +15,7 @@ cell_models "$out"
 
 case "$view" in
   rtl)
-    sources=($(python3 scripts/design_files.py design.json) tb/cells/*.v -f "$out/models/ram.f")
+    sources=($(python3 scripts/design_files.py "${1:-design.json}") tb/cells/*.v -f "$out/models/ram.f")
     options=()
     ;;
   netlist)
