@@ -1,6 +1,6 @@
 # drv_stripe, the hardened partition: implementation paths and the partition's own
 # port budgets, which the top's budgets leave to it.
-include = "signoff/drv_stripe.limits.toml"
+include = ["signoff/drv_stripe.limits.toml", "signoff/drv_stripe.common.toml"]
 design = "designs/drv_stripe.json"
 
 [files]
@@ -8,80 +8,9 @@ synth = "build/drv_stripe/synth.v"
 def = "build/drv_stripe/final.def"
 gds = "build/drv_stripe/final.gds"
 
-[[mode]]
-name = "func"
-sdc = ["flow/drv_stripe.func.sdc"]
-vars = { SDC_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/drv_stripe.func.sdc"]
-vars = { SDC_MODE = "shift" }
-
-[[macro]]
-name = "fakeram_256x64"
-
-[[timing.port]]
-name = "clk"
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "ring_clk"
-driver = "BUFx4_ASAP7_75t_R"
-
-# Ring segment, against ring_clk, with the top's share
-[[timing.port]]
-name = "ring_*"
-modes = ["func"]
-input_ns = [0.0, 2.2]
-output_ns = [0.0, 2.2]
-
-# Scan ports in functional mode, against the clock of their chain
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-# Ports to and from the top's column registers: an input may arrive 400 ps after
-# the partition's mean clock arrival, an output leaves by 250 ps after it.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.4907]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 30.0]
-output_pct = [0.0, 30.0]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-# Crossings: the reset pins and the ring segment's handshake
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-reason = "the top's asynchronous reset pins; each reaches only two-stage reset synchronizers (drv_reset_sync), one in each clock domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ring.u_segment.request*", "u_ring.u_segment.acknowledge*"]
-reason = "toggle handshake of the partition's ring segment; each toggle enters the other domain through a two-stage drv_sync"
-
 # The held configuration (the reserved floor field) is read by nothing and has no
 # register left; the held status crosses to the ring side.
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_segment.status_held*"]
 reason = "held status; it stays still until the next transfer and is loaded into the ring only after the synchronized acknowledge"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and the chains stitched during layout; the RTL ties scan_out low"
