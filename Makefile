@@ -171,7 +171,7 @@ grid-drop: layout
 	@mkdir -p $(BUILD)/signoff/grid_drop
 	$(PYTHON) scripts/grid_drop.py --def $(BUILD)/drv_top/final.def \
 	  --lef $(STRIPE_VIEWS)/drv_stripe.lef --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
-	  --config signoff/drv_top.toml --top-limits signoff/drv_top.limits.toml \
+	  --config signoff/drv_top.common.toml --top-limits signoff/drv_top.limits.toml \
 	  --partition-limits signoff/drv_stripe.limits.toml \
 	  --partition-report $(BUILD)/signoff/drv_stripe/report.json \
 	  --top-power $(BUILD)/signoff/drv_top/power/instances.tsv \
