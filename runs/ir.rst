@@ -150,3 +150,13 @@ node at its centre:
     u_stripe3,VDD,M1,418.8150,65.1960,0.681356
 
 The pending row stays as it was.
+
+A third time, on the next day
+=============================
+
+``signoff run signoff/drv_top.toml --only ir`` ran again on the same layout,
+still with version 1.6d, after the machine's notes asked for every 'tool:' row
+to be tried again. It read 5.9043% on VDD at ``u_stripe0`` and 5.7291% on VSS
+at ``u_stripe2``, the figures above, from the same four M1 nodes at the
+partitions' centres (VDD 0.658670 V at ``u_stripe0``, VSS 0.040104 V at
+``u_stripe2``). The pending row stays.
