@@ -79,8 +79,8 @@ design-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design --out $(BUILD)/signoff/$*_design
 
 # synthesis
-# $(call synthesize,TOP,FOLDER,FILES,MACRO_LIBS,BLACKBOX)
-synthesize = mkdir -p $(2) && $(SYNTH_RUN) top=$(1) out=$(2)/synth.v sdc=$(SDC_$(1)) \
+# $(call synthesize,TOP,FOLDER,FILES,MACRO_LIBS,BLACKBOX[,SDC])
+synthesize = mkdir -p $(2) && $(SYNTH_RUN) top=$(1) out=$(2)/synth.v sdc=$(or $(6),$(SDC_$(1))) \
   files="$(3)" libs="$(CELL_LIBS)" macro_libs="$(4)" dont_use="$(DONT_USE)" blackbox="$(5)" \
   reports=$(2)/synth_reports stages=$(2)/synth_stages > $(2)/synth.log 2>&1 \
   || { tail -n 40 $(2)/synth.log; exit 1; }; \
@@ -144,20 +144,25 @@ equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.done)
 FLAT_REPORTS := $(BUILD)/flat
 FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
 
-.PHONY: flat-timing vt-share
-flat-timing: layout
+# $(call flat_timing,PARTITION_FOLDER,REPORTS)
+define flat_timing
 	@failed=0; \
 	for session in $(FLAT_SESSIONS); do \
-	  out=$(FLAT_REPORTS)/$$session; rm -rf $$out; mkdir -p $$out; \
-	  FLAT_TOP_NETLIST=$(BUILD)/drv_top/final.v FLAT_STRIPE_NETLIST=$(BUILD)/drv_stripe/final.v \
-	  FLAT_TOP_SPEF=$(BUILD)/drv_top/final.spef FLAT_STRIPE_SPEF=$(BUILD)/drv_stripe/final.spef \
+	  out=$(2)/$$session; rm -rf $$out; mkdir -p $$out; \
+	  FLAT_TOP_NETLIST=$(BUILD)/drv_top/final.v FLAT_STRIPE_NETLIST=$(1)/final.v \
+	  FLAT_TOP_SPEF=$(BUILD)/drv_top/final.spef FLAT_STRIPE_SPEF=$(1)/final.spef \
 	  FLAT_SDC=$(SDC_drv_top) FLAT_CORNER=$${session%_*} SDC_MODE=$${session#*_} FLAT_REPORTS=$$out \
 	    $(PNR_RUN) flow/flat/flat_timing.tcl > $$out/flat_timing.log 2>&1 || failed=1; \
 	  if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; else tail -n 5 $$out/flat_timing.log; fi; \
 	done; \
-	$(PYTHON) scripts/clock_tree_figures.py $(foreach session,$(FLAT_SESSIONS),$(FLAT_REPORTS)/$(session)/clock_sinks.txt) \
+	$(PYTHON) scripts/clock_tree_figures.py $(foreach session,$(FLAT_SESSIONS),$(2)/$(session)/clock_sinks.txt) \
 	  || failed=1; \
 	[ $$failed -eq 0 ]
+endef
+
+.PHONY: flat-timing vt-share
+flat-timing: layout
+	$(call flat_timing,$(BUILD)/drv_stripe,$(FLAT_REPORTS))
 
 vt-share: layout
 	$(PYTHON) scripts/vt_share.py $(BUILD)/drv_stripe/final.v $(BUILD)/drv_top/final.v
@@ -195,10 +200,13 @@ round-trip:
 	bash tools/run_round_trip.sh $(SIMCHECKS)/round_trip
 
 # CI: the benches with mutants and coverage, and the flow from synthesis
-# through routing with its checks, in two lanes side by side. Every step
-# runs, and the count of passed and failed steps ends the log.
-CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
-CI_FLOW_STEPS := synth layout check-layout early check-floorplan equiv scan-shift four-state
+# through routing with its checks, for the frozen build and the arbitration
+# change, in two lanes side by side once the change's sources are patched.
+# Every step runs, and the count of passed and failed steps ends the log.
+CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top \
+  eco-model-test eco-round-trip eco-bench
+CI_FLOW_STEPS := synth layout check-layout early check-floorplan equiv scan-shift four-state \
+  eco-synth eco-layout eco-check-layout eco-stripe-check eco-equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -215,9 +223,10 @@ ci:
 	  echo "$$passed $$failed$$failures" > $(BUILD)/ci/$$name.result; \
 	}; \
 	rm -f $(BUILD)/ci/*.result; \
+	lane sources eco-src; \
 	lane function $(CI_FUNCTION_STEPS) & lane flow $(CI_FLOW_STEPS) & wait; \
 	passed=0; failed=0; failures=""; \
-	for name in function flow; do \
+	for name in sources function flow; do \
 	  cat $(BUILD)/ci/$$name.log; \
 	  read lane_passed lane_failed lane_failures < $(BUILD)/ci/$$name.result; \
 	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
@@ -228,19 +237,34 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Whole sign-off from the layout, partition first, then the project's own
-# checks. Every part runs; the target fails where one fails.
+# checks, for the frozen build and then the arbitration change. Every part
+# runs; the target fails where one fails.
+ECO_LEVELS := drv_stripe-eco drv_top-eco
 SIGNOFF_CHECKS := flat-timing vt-share check-floorplan scan-shift four-state round-trip grid-drop
 
-signoff: layout
-	@failed=""; \
-	for level in $(LEVELS); do \
+# $(call signoff_parts,LEVELS,CHECKS): each level's sign-off run and each
+# check, collecting what failed in the shell variable failed
+define signoff_parts
+	for level in $(1); do \
 	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level"; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(2); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
+	done;
+endef
+
+signoff: layout eco-layout
+	@failed=""; \
+	$(call signoff_parts,$(LEVELS),$(SIGNOFF_CHECKS)) \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
+
+eco-signoff: eco-layout
+	@failed=""; \
+	$(call signoff_parts,$(ECO_LEVELS),$(ECO_SIGNOFF_CHECKS)) \
+	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco-signoff: every part passed"
 
 # Synthesis at LANES = 1, 2 and 3, on copies of the RTL with the package changed
 LANES_TRIALS := 1 2 3
@@ -263,6 +287,107 @@ lanes: $(foreach trial,$(LANES_TRIALS),$(foreach level,$(LEVELS),$(BUILD)/lanes/
 	@for netlist in $^; do \
 	  echo "$$netlist"; grep -h -E '$(SYNTH_LOG_SUMMARY)' $$(dirname $$netlist)/synth.log || true; \
 	done
+
+# Arbitration change: an ECO on the frozen partition. Its RTL and test
+# changes are patches, applied to a copy of the sources; its layout is a
+# script on the frozen partition's routed database (flow/eco/). The top keeps
+# its own layout and takes the new partition.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch eco/tests.patch
+ECO_COPIED := rtl tb model tests $(SDC_drv_stripe)
+ECO_CASES := floor
+ECO_RUNS := +test=floor
+ECO_RTL_drv_stripe = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_drv_stripe))
+ECO_STRIPE_NETLIST := $(ECO)/drv_stripe/synth.v
+ECO_STRIPE_SDC := $(ECO_SRC)/$(SDC_drv_stripe)
+ECO_STRIPE_VIEWS := $(ECO)/drv_stripe/views
+
+.PHONY: eco-src eco-model-test eco-synth eco-layout eco-equiv eco-bench eco-signoff
+$(ECO)/src.hash: FORCE
+	@$(STAMP) $@ --text "$(ECO_CASES) $(ECO_RUNS)" $(ECO_PATCHES) scripts/eco_design.py \
+	  design.json designs/drv_stripe.json $(shell git ls-files $(ECO_COPIED))
+
+$(ECO)/src.done: $(ECO)/src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	git ls-files -z $(ECO_COPIED) | tar --null -T - -cf - | tar -xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py $(ECO_CASES)
+	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) $(foreach run,$(ECO_RUNS),--run "$(run)") \
+	  design.json=$(ECO)/design.json designs/drv_stripe.json=$(ECO)/drv_stripe.json
+	touch $@
+
+eco-src: $(ECO)/src.done
+
+# The patched model reruns every case, the frozen ones included.
+eco-model-test: $(ECO)/src.done
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+$(ECO)/drv_stripe/synth.hash: $(ECO)/src.done FORCE
+	@$(STAMP) $@ --text "$(SYNTH_RUN) $(CELL_LIBS) $(DONT_USE)" \
+	  $(ECO_RTL_drv_stripe) $(ECO_STRIPE_SDC) $(SRAM_LIB) $(TOOL_FILES)
+
+$(ECO)/drv_stripe/synth.v: $(ECO)/drv_stripe/synth.hash
+	$(call synthesize,drv_stripe,$(@D),$(ECO_RTL_drv_stripe),$(SRAM_LIB),,$(ECO_STRIPE_SDC))
+
+eco-synth: $(ECO_STRIPE_NETLIST)
+
+-include flow/eco/eco.mk
+
+# The top: its frozen database written out again, with the new partition's GDS
+$(ECO)/drv_top/gds.hash: build/drv_top/12_final.odb $(ECO)/drv_stripe/final.gds FORCE
+	@$(STAMP) $@ --text "$(PNR_RUN)" flow/top/eco_gds.tcl $(PNR_SETTINGS) flow/top/config.tcl \
+	  $(PNR_HOOKS) build/drv_top/12_final.hash $(ECO)/drv_stripe/final.gds
+
+$(ECO)/drv_top/final.gds: $(ECO)/drv_top/gds.hash
+	@mkdir -p $(@D)/logs
+	DESIGN=drv_top RESULTS=$(@D) FROZEN_RESULTS=build/drv_top SDC=$(SDC_drv_top) \
+	  STRIPE_VIEWS=$(ECO_STRIPE_VIEWS) $(PNR_RUN) flow/top/eco_gds.tcl > $(@D)/logs/gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+eco-layout: layout eco-stripe-layout $(ECO)/drv_top/final.gds
+
+$(ECO)/drv_stripe/equiv.hash: $(ECO)/drv_stripe/final.v FORCE
+	@$(STAMP) $@ --text "$(EQUIV_RUN) $(EQUIV_CELL_LIBS)" $(ECO)/drv_stripe/final.v \
+	  $(ECO_RTL_drv_stripe) $(TOOL_FILES)
+
+$(ECO)/drv_stripe/equiv.done: $(ECO)/drv_stripe/equiv.hash
+	EQUIV_FILES="$(ECO_RTL_drv_stripe)" EQUIV_LIBS="$(EQUIV_CELL_LIBS) $(SRAM_LIB)" EQUIV_BOXES="" \
+	EQUIV_CLOCKS="clk ring_clk" EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE="scan_out" \
+	EQUIV_RESETS="rst_n=0 ring_rst_n=0" EQUIV_RESET_CYCLES=4 \
+	EQUIV_STAGES=$(ECO)/drv_stripe/synth_stages \
+	  $(EQUIV_RUN) drv_stripe $(ECO)/drv_stripe/final.v $(ECO)/drv_stripe/equiv
+	touch $@
+
+eco-equiv: $(ECO)/drv_stripe/equiv.done
+
+eco-bench: $(ECO)/src.done
+	$(SIGNOFF) run signoff/drv_stripe-eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_drv_stripe-eco
+	$(SIGNOFF) run signoff/drv_top-eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench_drv_top-eco
+
+eco-check-layout: eco-layout
+	$(PYTHON) scripts/check_layout.py drv_stripe-eco=$(ECO)/drv_stripe
+
+# The project's own checks on the changed build: the top's netlist and
+# parasitics are the frozen build's, the partition's are new.
+ECO_SIGNOFF_CHECKS := eco-flat-timing eco-vt-share eco-scan-shift eco-four-state eco-round-trip
+.PHONY: eco-check-layout $(ECO_SIGNOFF_CHECKS)
+eco-flat-timing: eco-layout
+	$(call flat_timing,$(ECO)/drv_stripe,$(ECO)/flat)
+
+eco-vt-share: eco-layout
+	$(PYTHON) scripts/vt_share.py $(ECO)/drv_stripe/final.v $(BUILD)/drv_top/final.v
+
+eco-scan-shift: eco-layout
+	bash tools/run_scan_shift.sh drv_stripe $(ECO)/simchecks/scan_drv_stripe $(ECO)/drv_stripe/final.v
+	bash tools/run_scan_shift.sh drv_top $(ECO)/simchecks/scan_drv_top $(BUILD)/drv_top/final.v $(ECO)/drv_stripe/final.v
+
+eco-four-state: eco-layout
+	bash tools/run_four_state.sh rtl $(ECO)/simchecks/four_state_rtl $(ECO)/design.json
+	bash tools/run_four_state.sh netlist $(ECO)/simchecks/four_state_netlist $(BUILD)/drv_top/final.v $(ECO)/drv_stripe/final.v
+
+eco-round-trip: $(ECO)/src.done
+	bash tools/run_round_trip.sh $(ECO)/simchecks/round_trip 40 $(ECO)/design.json
 
 clean:
 	rm -rf $(BUILD)/drv_stripe $(BUILD)/drv_top $(BUILD)/lanes $(BUILD)/signoff $(BUILD)/*.hash $(BUILD)/*.done

@@ -1,15 +1,5 @@
-# drv_stripe: what the frozen build and the arbitration change share (modes,
-# memories, port budgets, crossings and scan)
-
-[[mode]]
-name = "func"
-sdc = ["flow/drv_stripe.func.sdc"]
-vars = { SDC_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["flow/drv_stripe.func.sdc"]
-vars = { SDC_MODE = "shift" }
+# drv_stripe: what the frozen build and the arbitration change share
+# (memories, port budgets, crossings and scan)
 
 [[macro]]
 name = "fakeram_256x64"

@@ -8,6 +8,16 @@ synth = "build/drv_stripe/synth.v"
 def = "build/drv_stripe/final.def"
 gds = "build/drv_stripe/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["flow/drv_stripe.func.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/drv_stripe.func.sdc"]
+vars = { SDC_MODE = "shift" }
+
 # The held configuration (the reserved floor field) is read by nothing and has no
 # register left; the held status crosses to the ring side.
 [[crossing]]
