@@ -74,12 +74,12 @@ First review
      - medium
      - The partition budget used the whole cycle, leaving -95 ps.
      - Partition outputs leave by 250 ps and inputs arrive by 400 ps, so the top's route has 300 ps each way.
-     - partition sign-off configuration, flat timing (not yet run)
+     - partition sign-off configuration, flat timing (``make flat-timing``)
    * - R12
      - low
      - Only the last heights were kept, so a floor would compare the next row's heights with this row's pixels.
-     - Heights travel with their patch in the pending set.
-     - the arbitration change's tests (not yet written)
+     - The row's weak flags are formed from its heights when its fit completes, and travel with the row in the pending set and with each pixel through the lane.
+     - the arbitration change's ``test=floor``, whose floors change between swaths while the first swath's last row is still being voted
    * - R13
      - low
      - A correlation read could overtake the writer after an input bubble, and FIFO depth and status read-back were unstated.

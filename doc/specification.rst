@@ -259,7 +259,7 @@ Vote with a floor (arbitration change)
 --------------------------------------
 
 The arbitration change is built as an ECO on the frozen partition (``eco/``,
-``make eco``). It leaves a reference whose correlation peak is weak out of the
+``make eco-layout``). It leaves a reference whose correlation peak is weak out of the
 vote. The floor F is the 24-bit ``floor`` field of the partition's own ring
 segment, so each partition has its own floor. In the cycle in which row p's fit
 completes (the cycle before ``peak_valid`` rises), the partition compares each
