@@ -6,4 +6,3 @@ source [file dirname [info script]]/../common/settings.tcl
 read_db $::env(FROZEN_RESULTS)/12_final.odb
 file mkdir $results
 run_hook final
-write_def $results/final.def
