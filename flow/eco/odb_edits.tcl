@@ -30,12 +30,16 @@ proc eco_new_net {name} {
   return $net
 }
 
+# A new cell's brackets are escaped as in the names that the netlist reader
+# gave the frozen cells; unescaped, a DEF reader takes them for bus indices and
+# the names no longer match the extracted parasitics.
 proc eco_new_cell {name master_name} {
   set master [$::eco_db findMaster $master_name]
   if {$master eq "NULL"} {
     error "ECO: no master $master_name"
   }
-  set inst [odb::dbInst_create $::eco_block $master $name]
+  set stored [string map [list {[} {\[} {]} {\]}] $name]
+  set inst [odb::dbInst_create $::eco_block $master $stored]
   lappend ::eco_new_cells $inst
   return $inst
 }
@@ -45,7 +49,7 @@ proc eco_new_cell {name master_name} {
 proc eco_new_register {name master_name peers} {
   set inst [eco_new_cell $name $master_name]
   lappend ::eco_new_registers $inst
-  dict set ::eco_clock_peers $name $peers
+  dict set ::eco_clock_peers [$inst getName] $peers
   return $inst
 }
 
