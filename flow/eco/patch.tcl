@@ -87,23 +87,71 @@ while {[llength $waiting] > 0} {
   set waiting $still
 }
 
-# Clock of each new register: the clock net of the nearest peer
+# Clock of each new register: the least loaded leaf of its peers' clock
+# tree within 15 um, else its nearest peer's leaf. Hanging every new register
+# on its nearest peer's leaf took one leaf from 50 to 77 sinks, past the
+# clock slew limit.
+proc eco_clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set input [[$driver getInst] findITerm A]
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]] || $input eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
+set leaf_radius [ord::microns_to_dbu 15]
+set frozen_register_clocks {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_cells [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock ne "NULL"} {
+      lappend frozen_register_clocks [concat [eco_centre $inst] [list $clock]]
+    }
+  }
+}
+
 foreach inst $eco_new_registers {
   lassign [eco_centre $inst] x y
-  set best ""
-  set best_distance 0
+  set nearest ""
+  set nearest_distance 0
   foreach name [dict get $eco_clock_peers [$inst getName]] {
     set peer [eco_cell $name]
     lassign [eco_centre $peer] px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $peer
-      set best_distance $distance
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $peer
+      set nearest_distance $distance
     }
   }
-  set clock [[$best findITerm CLK] getNet]
+  set clock [[$nearest findITerm CLK] getNet]
+  set root [eco_clock_root $clock]
+  set best_sinks [llength [$clock getITerms]]
+  set best_distance $nearest_distance
+  foreach entry $frozen_register_clocks {
+    lassign $entry rx ry leaf
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance > $leaf_radius || $leaf eq $clock} {
+      continue
+    }
+    set sinks [llength [$leaf getITerms]]
+    if {$sinks > $best_sinks || ($sinks == $best_sinks && $distance >= $best_distance)} {
+      continue
+    }
+    if {[eco_clock_root $leaf] ne $root} {
+      continue
+    }
+    set clock $leaf
+    set best_sinks $sinks
+    set best_distance $distance
+  }
   eco_connect $inst CLK $clock
-  puts "ECO: [$inst getName] clocked from [$clock getName], as [$best getName]"
+  puts "ECO: [$inst getName] clocked from [$clock getName] ($best_sinks sinks before), near [$nearest getName]"
 }
 global_connect
 
