@@ -170,18 +170,25 @@ vt-share: layout
 # The top's static drop from the bumps to the partitions' supply pins, which
 # stands in for the sign-off drop check at the top (see runs/ir.rst). It takes
 # the power figures of both levels' sign-off runs.
-.PHONY: grid-drop
+.PHONY: grid-drop eco-grid-drop
 GRID_DROP_SUPPLY := 0.7
+# $(call grid_drop,PARTITION_REPORT,TOP_POWER,REPORT)
+grid_drop = mkdir -p $(dir $(3)) && \
+  $(PYTHON) scripts/grid_drop.py --def $(BUILD)/drv_top/final.def \
+  --lef $(STRIPE_VIEWS)/drv_stripe.lef --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
+  --config signoff/drv_top.common.toml --top-limits signoff/drv_top.limits.toml \
+  --partition-limits signoff/drv_stripe.limits.toml \
+  --partition-report $(1) --top-power $(2) \
+  --rules $(PLATFORM)/rcx_patterns.rules --rc $(PLATFORM)/setRC.tcl \
+  --supply $(GRID_DROP_SUPPLY) --report $(3)
+
 grid-drop: layout
-	@mkdir -p $(BUILD)/signoff/grid_drop
-	$(PYTHON) scripts/grid_drop.py --def $(BUILD)/drv_top/final.def \
-	  --lef $(STRIPE_VIEWS)/drv_stripe.lef --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
-	  --config signoff/drv_top.common.toml --top-limits signoff/drv_top.limits.toml \
-	  --partition-limits signoff/drv_stripe.limits.toml \
-	  --partition-report $(BUILD)/signoff/drv_stripe/report.json \
-	  --top-power $(BUILD)/signoff/drv_top/power/instances.tsv \
-	  --rules $(PLATFORM)/rcx_patterns.rules --rc $(PLATFORM)/setRC.tcl \
-	  --supply $(GRID_DROP_SUPPLY) --report $(BUILD)/signoff/grid_drop/report.txt
+	$(call grid_drop,$(BUILD)/signoff/drv_stripe/report.json,$(BUILD)/signoff/drv_top/power/instances.tsv,$(BUILD)/signoff/grid_drop/report.txt)
+
+# The change leaves the top's grid as it is; only the partitions' power is new.
+ECO_TOP_POWER ?= $(BUILD)/signoff/drv_top-eco/power/instances.tsv
+eco-grid-drop: eco-layout
+	$(call grid_drop,$(BUILD)/signoff/drv_stripe-eco/report.json,$(ECO_TOP_POWER),$(BUILD)/signoff/eco_grid_drop/report.txt)
 
 # Scan shift through every chain and a four-state reset run on the routed
 # netlists, and the shift round trip measured on the workload in the RTL
@@ -370,7 +377,7 @@ eco-check-layout: eco-layout
 
 # The project's own checks on the changed build: the top's netlist and
 # parasitics are the frozen build's, the partition's are new.
-ECO_SIGNOFF_CHECKS := eco-flat-timing eco-vt-share eco-scan-shift eco-four-state eco-round-trip
+ECO_SIGNOFF_CHECKS := eco-flat-timing eco-vt-share eco-scan-shift eco-four-state eco-round-trip eco-grid-drop
 .PHONY: eco-check-layout $(ECO_SIGNOFF_CHECKS)
 eco-flat-timing: eco-layout
 	$(call flat_timing,$(ECO)/drv_stripe,$(ECO)/flat)

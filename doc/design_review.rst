@@ -79,7 +79,7 @@ First review
      - low
      - Only the last heights were kept, so a floor would compare the next row's heights with this row's pixels.
      - The row's weak flags are formed from its heights when its fit completes, and travel with the row in the pending set and with each pixel through the lane.
-     - the arbitration change's ``test=floor``, whose floors change between swaths while the first swath's last row is still being voted
+     - the arbitration change's ``test=floor``, whose floors change between swaths while the previous swath's last row is still being voted, and whose first swath runs on the floors' reset value
    * - R13
      - low
      - A correlation read could overtake the writer after an input bubble, and FIFO depth and status read-back were unstated.

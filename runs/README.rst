@@ -165,6 +165,33 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - unchanged; top control mutants 12 of 20 again
+   * - arbitration change, first layout ECO and sign-off (``eco.rst``)
+     - drv_stripe-eco
+     - sign-off: parasitics of new cells lost, one hold miss
+     - +23.0 (flow)
+     - 0
+     - -3.0
+     - none
+     - 0
+     - 432 cells added, 67 removed, 0 moved
+   * - arbitration change, new cells' names escaped (``eco.rst``)
+     - drv_stripe-eco
+     - sign-off: clock slew 68.7 ps on one overloaded leaf
+     - +23.0 (flow)
+     - 0
+     - +8.3 (flow)
+     - none
+     - 0
+     - unchanged
+   * - arbitration change, new registers spread over the leaves (``eco.rst``)
+     - drv_stripe-eco
+     - sign-off: SIGNOFF PASS; the changed top's timing, bench, clocks and levels pass
+     - +29.1 / +19.1
+     - 0
+     - +6.8 / +8.0
+     - none
+     - 0
+     - 434 cells added, 67 removed, 0 moved
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared
