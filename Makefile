@@ -396,5 +396,7 @@ eco-four-state: eco-layout
 eco-round-trip: $(ECO)/src.done
 	bash tools/run_round_trip.sh $(ECO)/simchecks/round_trip 40 $(ECO)/design.json
 
+include flow/handoff/handoff.mk
+
 clean:
 	rm -rf $(BUILD)/drv_stripe $(BUILD)/drv_top $(BUILD)/lanes $(BUILD)/signoff $(BUILD)/*.hash $(BUILD)/*.done
