@@ -541,10 +541,72 @@ TV            (v_a + v_b) >> 1 (arbitration change)     8 bits
 Size, floorplan and clocking
 ============================
 
-``LANES`` is the sizing parameter in ``drv_pkg``, accepted 1 to 3, planned 2.
-The estimate is 65,000 cells per partition and 27,000 at the top. The design is
-built with LANES = 1, whose partition synthesizes to 77,857 cells, 20% over the
-estimate (LANES = 2 gives 101,981).
+``LANES`` is the sizing parameter in ``drv_pkg``, accepted 1 to 3. The plan
+took LANES = 2 and estimated 65,000 cells per partition and 27,000 at the top.
+The design is built with LANES = 1, the value nearest the estimate. Synthesis
+gives 77,841 cells per partition, 20% over the estimate, and 29,404 at the top,
+9% over, both within the ceiling of twice the estimate. These counts leave out
+the SRAMs and, at the top, the partitions (with them the synthesis log counts
+77,857 and 29,410). At LANES = 2 the partition synthesized to 105,270 cells, on
+the RTL just before the freeze, in which the partition's port registers still
+had load enables (run record "Synthesis at LANES = 1 to 3").
+
+The tables count the cells of each part in the synthesized netlists. A register
+counts under its own part, and a gate under the registers that it feeds, split
+evenly where it feeds several parts. Figures are rounded to tens.
+
+===============================================  ======  =========
+partition                                        cells   registers
+===============================================  ======  =========
+peak fit, exact covariances and their sums       17,760  1,982
+peak fit, six dividers                           3,910   524
+peak fit, peak search, weights and heights       3,130   519
+windows of the three reference dies              15,070  3,507
+windows of the test die                          1,990   481
+crossbar and die ports                           6,240   1,010
+one lane, correlator                             15,050  2,462
+one lane, resampler and vote                     3,070   319
+banks and their read registers                   4,730   1,456
+apron                                            3,280   3,072
+ports, control, result FIFO, ring and writer     3,610   1,250
+total                                            77,841  16,582
+===============================================  ======  =========
+
+The partition's excess lies in the parts that do not scale with the lanes. The
+fit forms the 27 covariances exactly, at 40 bits, and has six dividers, 21,670
+cells together. Both read engines keep windows of all three reference dies,
+the apron holds 3,072 flip-flops and the banks 1,024 read registers at the SRAM
+outputs. Outside its lane the partition has 59,720 cells, so a single lane of
+18,120 already takes it past the estimate, and LANES = 2 comes to 1.62 times
+the estimate.
+
+===============================================  ======  =========
+top                                              cells   registers
+===============================================  ======  =========
+shift solver, products and sums                  7,160   814
+shift solver, six dividers                       1,970   348
+shift solver, held peaks, queue and outputs      4,250   1,200
+packer, one FIFO per partition                   6,880   2,232
+packer, output skid buffer                       1,900   259
+split and its column registers                   4,090   1,266
+stream join                                      1,750   528
+ring, tables, reset synchronizers and ports      1,410   382
+total                                            29,404  7,029
+===============================================  ======  =========
+
+Synthesis keeps every register under its RTL name and polarity, so that the
+equivalence and sign-off checks can pair the registers one to one. A trial
+synthesis without that rule gives 76,291 cells in the partition and 27,632 at
+the top. In the partition the rule keeps 295 registers and costs 1,550 cells
+(2%). Of those registers 208 are the correlator's copies of the test pixel, one
+for each product, which were added for timing. At the top it keeps 305
+registers and costs 1,772 cells, three quarters of the top's excess. Of those
+registers 204 are the solver's copies of the centre and shift registers, one
+for each partition. Without the rule the top would be 2.3% over its estimate.
+
+Registers are 21% of the partition's cells and 24% of the top's. The kit's
+flip-flops have an inverted output only, and 8,962 inverters in the partition
+and 6,254 at the top sit directly after a register.
 
 The RTL is frozen at commit ``54318b0``: the sign-off runs of both levels
 called for no change to it. A later change needs a reason from a report, a
@@ -560,7 +622,7 @@ drv_top     542.268 x 271.140     541.080 x 269.730 at (0.594,   147,031 um2
                                   0.810)
 ==========  ====================  ============================  ===========
 
-The partitions stand at (0.576, 0.576) and (0.576, 139.584) on the west and,
+The partitions stand at (0.576, 0.576) and (0.576, 141.504) on the west and,
 mirrored about the y axis, at the same heights on the east, which leaves
 channels of 11.868 um and a column of 49.608 um. The column holds the two table
 SRAMs at its north end, in its middle, with a strip of rows on each side. A
@@ -571,6 +633,9 @@ The plan's sizing, for reference: with 65,000 cells of about 0.13 um2 and 16 mac
 (8,450 / 0.63) + 11,236 = 24,650 um2, for example 244 x 128 um. Two partitions
 stacked with a 12 um channel are 268 um high; two such stacks either side of a
 top column of about 30 um give a block of about 540 x 270 um, a 2:1 rectangle.
+As built, the partition's 77,841 cells take 11,440 um2 after synthesis, about
+0.147 um2 each, and placement with its buffers brings them to 91,060 cells and
+13,478 um2 (sign-off run of the partition), within the outline above.
 
 Inside a partition the 16 banks form two rows of eight along the north and
 south edges, paired back to back so that each pair's pins face a channel that
