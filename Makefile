@@ -213,7 +213,7 @@ round-trip:
 CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top \
   eco-model-test eco-round-trip eco-bench
 CI_FLOW_STEPS := synth layout check-layout early check-floorplan equiv scan-shift four-state \
-  eco-synth eco-layout eco-check-layout eco-stripe-check eco-equiv
+  eco-synth eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -375,9 +375,17 @@ eco-bench: $(ECO)/src.done
 eco-check-layout: eco-layout
 	$(PYTHON) scripts/check_layout.py drv_stripe-eco=$(ECO)/drv_stripe
 
+# The floorplan and scan check on the changed partition's routed DEF, with
+# the frozen floorplan and top: the ECO has no floorplan or placement of its own.
+.PHONY: eco-check-floorplan
+eco-check-floorplan: eco-stripe-layout
+	$(PYTHON) scripts/check_floorplan.py --stripe $(BUILD)/drv_stripe --stripe-def $(ECO)/drv_stripe/final.def \
+	  --top $(BUILD)/drv_top --views $(ECO_STRIPE_VIEWS)
+
 # The project's own checks on the changed build: the top's netlist and
 # parasitics are the frozen build's, the partition's are new.
-ECO_SIGNOFF_CHECKS := eco-flat-timing eco-vt-share eco-scan-shift eco-four-state eco-round-trip eco-grid-drop
+ECO_SIGNOFF_CHECKS := eco-flat-timing eco-vt-share eco-check-floorplan eco-scan-shift eco-four-state eco-round-trip \
+  eco-grid-drop
 .PHONY: eco-check-layout $(ECO_SIGNOFF_CHECKS)
 eco-flat-timing: eco-layout
 	$(call flat_timing,$(ECO)/drv_stripe,$(ECO)/flat)

@@ -206,9 +206,9 @@ whole sign-off run above used the first floor case.
 What is weak or unchecked
 =========================
 
-- The 66 new registers are plain flip-flops, off the scan chains. The chains
-  themselves are unchanged (the scan shift run passes on them), but the new
-  registers cannot be scanned.
+- The 66 new registers were plain flip-flops, off the scan chains, in the
+  layout of ``5d4a975``. They are scan flops on the chains since (section
+  "The new registers on the scan chains" below).
 - The rule that a floor written after a row's fit leaves that row alone is
   exercised where the new floors arrive with 378 detector beats of the
   previous swath's last row still to come. That margin is printed, not
@@ -223,3 +223,117 @@ What is weak or unchecked
   register or renames one; this change does none of them.
 - The lane's unit bench needed its new input tied (``eco/tests.patch``); the
   partition's and the top's unit benches were not rerun on the change.
+
+The new registers on the scan chains
+====================================
+
+The 66 new registers went in as plain flip-flops at first, off the scan
+chains. The ECO stage now builds each of them as its scan twin (``SDFHx1``
+for the ``DFFHQNx1`` that synthesis gave), as the frozen flow's scan swap
+does, and stitches it into a chain of its own clock once the new cells have
+legal places. A new register goes into the link where it adds the least wire,
+that is between a stitched flop and the cell that drives that flop's scan
+input, so it lands between two neighbours of its own domain and no chain end
+moves. Counted between cell centres at their legal places, the 66 registers
+added 47.5 um of scan wire in all, 18.4 um at most for one ``config_held`` bit
+on the sparse ``ring_clk`` chain. The stage traces every chain before the
+edits and after routing into ``reports/eco_chains.txt``, and it fails unless
+the chains grew by exactly the new registers:
+
+=====  ==========  ======  =====
+chain  clock       before  after
+=====  ==========  ======  =====
+0      clk         5491    5521
+1      clk         5492    5503
+2      clk         5492    5493
+3      ring_clk    107     131
+=====  ==========  ======  =====
+
+Every leaf of the frozen ``scan_en`` tree drives 16 enables, the limit,
+but one, which drives 6, so the new registers get leaf buffers of their own,
+of the tree's own kind (``BUFx4``). The stage groups the nearest registers
+five times, into 14, 14, 14, 14 and 10, and hangs each leaf on the nearest
+net of the tree above the leaves that still has room under 16 loads (the
+root's net took three and a second-level net two). The new leaves are kept
+from repair as the frozen tree's buffers are. Reset synchronizers are on the
+frozen chains too, with only the rule that no chain ends on a first stage,
+and none of the new registers is a synchronizer stage.
+
+The ECO stage's figures, before and after the change:
+
+======================================  ======  =====
+figure (``reports/eco_counts.txt``)     before  after
+======================================  ======  =====
+cells added                             434     453
+cells added by the edits                386     386
+cells removed                           67      67
+cells resized                           0       0
+cells moved                             0       0
+nets rerouted                           638     694
+new registers                           66      66
+======================================  ======  =====
+
+Of the 453 added cells, 5 are the new leaf buffers and 62 came from repair.
+After routing, the flow read +23.0 ps of setup at SS and +8.3 ps of hold at
+FF (before +6.6 and +8.3). ``make eco-stripe-check`` gave::
+
+    eco_patch: 18146 endpoints compared, 0 differ
+    cells in both 95219, macros 16, moved 0, resized 0, only in frozen 67, only in ECO 453
+    die area same, pins 583 same
+
+and the partition's abstract was identical to the frozen one. The scan shift
+runs through every chain of the partition and of the top with the changed
+partition (``make eco-scan-shift``)::
+
+    scan shift drv_stripe: PASS, 4 chains, 5596 bits checked in 5561 cycles
+    scan shift drv_top: PASS, 18 chains, 50039 bits checked in 6870 cycles
+
+``make eco-check-floorplan`` holds the changed partition's routed DEF, with
+the frozen floorplan and top, to the floorplan and scan targets. It reads
+the routed nets' connections only, and not their wires::
+
+    PASS  stripe: every scan flop is on a chain (16648 of 16648)
+    PASS  stripe: scan_en tree reaches 16712 enables with fanout 16 at most (limit 16)
+    check_floorplan: 0 failed
+
+On a copy of the DEF in which the scan input of ``u_ring.floor_level[15]``
+was taken off its net, the same check failed with exit 1::
+
+    FAIL  stripe: chain 0 runs from scan_in[0] to scan_out[0] (4607 flops)
+    FAIL  stripe: every scan flop is on a chain (15734 of 16648)
+    check_floorplan: 2 failed
+
+``make eco-equiv`` proved the routed netlist equal to the patched RTL with
+``scan_en`` held at 0 and the scan outputs removed ("EQUIVALENT (exit 0)").
+The sign-off command on the frozen, slack, electrical and clock checks gave::
+
+    PASS  frozen       7 of 7 items passed, 298 s
+    PASS  electrical   13 of 13 items passed, 550 s
+    PASS  slack        36 of 36 items passed, 554 s
+    PASS  clocks       16 of 16 items passed, 2154 s
+
+Setup and hold pass in both modes at every corner. The worst hold is +4.4 ps
+at FF in both modes (the whole run above read +6.8), on the frozen
+input path from ``wr_data[255]`` to ``word_data[255]``. Setup is +30.2 ps at
+SS in the functional mode and +419 ps in the shift mode, and the clock slew is
+51.8 ps at TT.
+
+The ``goals`` check of the same run stopped with an error, because the
+outline goal of the locked limits (``die_area_um2``) is measured by the
+``placement`` check, which that selection left out::
+
+    ERROR goals        2 of 3 items passed, 0 s
+            error die_area_um2: this run measured no figure die_area_um2; ...
+
+Run with ``--only frozen,placement,goals``, every goal passed::
+
+    PASS  placement    4 of 4 items passed, 74 s
+    PASS  frozen       7 of 7 items passed, 278 s
+    PASS  goals        3 of 3 items passed, 0 s
+
+This closes the first point of "What is weak or unchecked" above. The other
+checks of the sign-off command, the partition's views at the top, and the
+top's own runs were not repeated on this layout. The new leaf buffers hang on
+the upper levels of the ``scan_en`` tree, so their enables see a shorter tree
+than the frozen leaves' do. ``scan_en`` is held in both sign-off modes, and
+the flow bounds its paths to 7 ns, so this was not timed further.

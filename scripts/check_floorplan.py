@@ -112,7 +112,9 @@ def parse_statement(design, section, words):
         design["pins"][name] = {"net": words[words.index("NET") + 1], "layers": layers, "place": place,
                                 "use": words[words.index("USE") + 1] if "USE" in words else "SIGNAL"}
     elif section == "NETS":
-        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+        # connections only: a routed net's wires follow its first "+"
+        connections = words[:words.index("+")] if "+" in words else words
+        design["nets"][name] = re.findall(r"\( (\S+) (\S+) \)", " ".join(connections))
     elif section == "SPECIALNETS":
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER"):
@@ -257,7 +259,7 @@ def check_scan(design, masters, chains, first_port, label):
           f"{label}: scan_en tree reaches {enables} enables with fanout {worst} at most (limit {SCAN_ENABLE_FANOUT})")
 
 
-def check_stripe(folder, masters):
+def check_stripe(folder, masters, layout=None):
     values = settings("common/floorplan.tcl", "stripe/config.tcl")
     check(values["stripe_utilization"] == str(UTILIZATION), f"stripe: outline set for {UTILIZATION:.0%} utilization")
     check(values["signal_layers"].split("-")[1] == STRIPE_TOP_LAYER, f"stripe: signal routing up to {STRIPE_TOP_LAYER}")
@@ -284,7 +286,7 @@ def check_stripe(folder, masters):
     # Banks: two rows of eight along the north and south core edges, pins
     # facing a shared channel, backs against a neighbour, the core edge or
     # rows wide enough for taps
-    design = read_def(os.path.join(folder, "place.def"))
+    design = read_def(layout or os.path.join(folder, "place.def"))
     banks = {name: box(design, masters, name) for name, component in design["components"].items()
              if masters[component["master"]]["class"] == "BLOCK"}
     check(len(banks) == 16, f"stripe: 16 banks ({len(banks)})")
@@ -398,6 +400,8 @@ def check_top(folder, masters):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stripe", help="build folder of the partition")
+    parser.add_argument("--stripe-def", help="placed or routed DEF of the partition, in place of place.def in its folder; "
+                        "the utilization at start is still read from the folder's floorplan.def")
     parser.add_argument("--top", help="build folder of the top")
     parser.add_argument("--views", help="folder of the partition's LEF abstract")
     args = parser.parse_args()
@@ -407,7 +411,7 @@ def main():
         lefs.append(os.path.join(args.views, "drv_stripe.lef"))
     masters = read_lef(lefs)
     if args.stripe:
-        check_stripe(args.stripe, masters)
+        check_stripe(args.stripe, masters, args.stripe_def)
     if args.top:
         check_top(args.top, masters)
     print(f"check_floorplan: {len(failures)} failed")

@@ -36,7 +36,8 @@ $(ECO_RESULTS)/edits.tcl: $(ECO_RESULTS)/edits.hash
 
 # Patched and routed database
 $(ECO_RESULTS)/11_detail_route.hash: $(ECO_RESULTS)/edits.tcl $(ECO_FROZEN_FILES)/12_final.odb FORCE
-	@$(STAMP) $@ --text "$(PNR_RUN)" flow/eco/patch.tcl flow/eco/odb_edits.tcl $(PNR_HOOKS) \
+	@$(STAMP) $@ --text "$(PNR_RUN)" flow/eco/patch.tcl flow/eco/odb_edits.tcl \
+	  flow/eco/scan_stitch.tcl flow/common/scan.tcl $(PNR_HOOKS) \
 	  $(ECO_STAGE_FILES) $(ECO_RESULTS)/edits.hash $(ECO_FROZEN)/12_final.hash
 $(ECO_RESULTS)/11_detail_route.odb: $(ECO_RESULTS)/11_detail_route.hash
 	$(call eco_stage,eco_patch,flow/eco/patch.tcl,ECO_EDITS=$(ECO_RESULTS)/edits.tcl)

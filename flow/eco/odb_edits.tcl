@@ -44,10 +44,16 @@ proc eco_new_cell {name master_name} {
   return $inst
 }
 
-# A new register gets its clock after placement, from the nearest of the
-# registers that share its clock in its own part of the hierarchy.
+# A new register is built as its scan twin, as the frozen flow builds every
+# flop, and gets its clock after placement, from the nearest of the registers
+# that share its clock in its own part of the hierarchy. A twin behind a data
+# inverter would change the edits' output pin, so it is refused.
 proc eco_new_register {name master_name peers} {
-  set inst [eco_new_cell $name $master_name]
+  lassign [scan_twin $master_name] twin inverted
+  if {$twin eq "" || $inverted} {
+    error "ECO: new register $name ($master_name) has no scan twin that keeps its output"
+  }
+  set inst [eco_new_cell $name $twin]
   lappend ::eco_new_registers $inst
   dict set ::eco_clock_peers [$inst getName] $peers
   return $inst

@@ -2,6 +2,8 @@
 # cells, repair of what is new, incremental routing
 
 source [file dirname [info script]]/../common/settings.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/eco/scan_stitch.tcl
 
 # The frozen database is read in place, and the result goes to the ECO's
 # folder. The constraints wait until the edits are in, because they name
@@ -15,6 +17,7 @@ file mkdir $results/reports
 set block [ord::get_db_block]
 
 remove_fillers
+set chains_before [eco_chain_lengths]
 
 # Frozen state of every cell
 set frozen_cells [dict create]
@@ -182,9 +185,18 @@ eco_lock_old_cells
 detailed_placement
 check_placement
 
+# Scan chains of the new registers at their legal places, and their scan
+# enables, with the scan_en tree's own leaf buffer and fanout. The new leaf
+# buffers are legalized in turn.
+eco_stitch_registers $eco_new_registers
+eco_scan_enable $eco_new_registers 16 BUFx4_ASAP7_75t_R
+global_connect
+detailed_placement
+check_placement
+
 # Repair on the new cells and the nets that the edits touched. Every other
-# cell and net is dont_touch, and the frozen layout's own dont_touch cells
-# (the scan enable tree) stay so afterwards.
+# cell and net is dont_touch, and the scan enable tree's buffers, the new
+# leaf buffers among them, stay so afterwards.
 set kept_dont_touch [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -280,5 +292,20 @@ puts $counts "cells_moved $moved"
 puts $counts "nets_rerouted $rerouted"
 puts $counts "new_registers $registers"
 close $counts
+
+# Chain lengths against the frozen database
+set chains_after [eco_chain_lengths]
+set chain_report [open $results/reports/eco_chains.txt w]
+puts $chain_report "chain clock before after"
+set stitched 0
+dict for {port after} $chains_after {
+  lassign [dict get $chains_before $port] clock before
+  puts $chain_report "$port $clock $before [lindex $after 1]"
+  incr stitched [expr {[lindex $after 1] - $before}]
+}
+close $chain_report
+if {$stitched != [llength $eco_new_registers]} {
+  error "ECO: the chains grew by $stitched flops, not by the [llength $eco_new_registers] new registers"
+}
 
 save_stage 11_detail_route
