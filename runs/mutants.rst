@@ -109,3 +109,118 @@ bench,coverage,mutants`` gave:
             note: survivors were not tried for differences that no output uses: the design is too large
 
 The draw over all modules stays at 26 of 30 (86.7%, passing).
+
+Resampler test window
+=====================
+
+Mutant 97 holds ``ready`` of stripe 1's resampler test window at 1, so the
+resampler may issue a group while its six reference windows are ready and the
+test window is not. With LANES = 1 a group needs only the head word of the
+test window, so the output changes only if the test window is empty in such a
+cycle. A trace of the bench runs (all but the reset run) and of 80 workload
+runs with random input gaps and detector stalls showed why none did. At a row
+start the first test word was in the window 4 or 5 cycles after the start,
+and the reference windows were ready 5 to 9 cycles after the start, always
+at least a cycle after that word. Within a row the test window was never
+short of a word, because it is read at one word in eight cycles and only the
+writer and the correlation read of the test die share its banks.
+
+The test window can still lose the race at a row start. The reference
+windows need two words each and take no apron word first when every
+reference of the row is shifted east (dx >= 0), so they can be ready 5 cycles
+after the start. The test window's first word is at bank 0. If the correlation
+read of the test die takes bank 0 in the first cycle and the writer takes it
+in the second, that word arrives a cycle after the references are ready. This
+needs the resampler to start while the row after next is loading and
+correlating, and the writer's bank 0 write one cycle after the correlation
+read. In the trace at full input rate the writer's write fell in the cycle of
+the correlation read and delayed it, which is the other order. A short input
+pause moves the writer by one cycle.
+
+We found the cycles with a trace, on a scratch copy of the RTL with a monitor
+in the crossbar, sweeping a detector stall of 2,800 to 3,200 cycles in row 0
+and an input pause of 1 to 8 cycles before line 12 of row 2. The test window
+was empty with the references ready only for a stall of 2,865 + 16n cycles
+with a pause of 4 or 8. The 560 row starts of the random runs had not
+reached it.
+
+The testbench gained ``test=window`` on a new case, ``window`` (three rows,
+prior weight 16). Its generator checks that row 1's solved shifts have
+dx >= 0 for every reference and that row 2's search centres are all at
+cx = -1, which keeps the references' correlation reads off the test die's
+cycles. The run stalls ``det_ready`` for 2,881 cycles from line 4 of row 0
+and pauses every input stream for 4 cycles before line 12 of row 2, and
+compares every detector beat with the model. It is listed as an
+``[[extra_bench]]`` of the top's sign-off configuration, because the
+arbitration change's copy of the design's run list already holds the twelve
+runs allowed. The partition's unit bench gained the case ``window_wait``
+(packer hold 2,875 cycles, input pause 1 cycle), which also counts the
+cycles with the references ready and the test window empty and fails if
+there are none. A hold one cycle shorter or longer fails that count. The
+unit bench's hold is now set by a nonblocking assignment: with a blocking one
+the packer took it at different cycles in Poppy and Verilator.
+
+On a scratch copy of the RTL with ``ready`` held at 1 in stripe 1's test
+window alone, the window run fails in Verilator and in Poppy, and passes on
+the real RTL in both:
+
+::
+
+    MISMATCH detector beat 2048 (swath 0 line 16 beat 0) slot 2 (stripe 1, column 256): expected 027a got dc7a
+    BENCH FAIL: 1 errors
+
+The unit case fails on the same copy at the lanes' input and at the output
+(Poppy):
+
+::
+
+    ERROR: tests/unit/stripe/tb_stripe.sv:675: row 1 line 0 column 0: resampling test a8
+    ERROR: tests/unit/stripe/tb_stripe.sv:460: output row 1 line 0 pair 0: 12b85d4b, expected 12b8b54b
+
+The stall and the pause fit only the present timing of the RTL, which is
+frozen. The top's bench cannot see inside the design, so only the unit case
+checks that the state is still reached.
+
+With the window run, ``signoff run signoff/drv_top.toml --only
+lock,design,bench,mutants`` gave:
+
+::
+
+    PASS  bench        15 of 15 items passed, 104 s
+    OPEN  mutants      1 of 2 items passed, 1282 s
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+            note: control: 60.0% by the design's own bench alone, which is what binds at a release
+
+and mutant 97 is caught by ``drv_tb.test=window`` with the mismatch above.
+
+=========================  ==============  ===============  =====
+draw                       before          with the window  bar
+                                           run
+=========================  ==============  ===============  =====
+all modules                26 of 30        26 of 30         26
+control logic              12 of 20        13 of 20         14
+control, design's bench    12 of 20        12 of 20         14
+=========================  ==============  ===============  =====
+
+The bench check runs only the design's own eleven runs, so the window run is
+judged by the mutant check, which requires every bench to pass with no
+mutant on. At a release only the design's own bench counts, and there the
+control figure stays at 12 of 20. The mutant check took 1,282 s against
+1,155 s before, with a second bench to build, on a machine shared with other
+jobs.
+
+The control bar is still missed by one. The seven survivors left were read
+in the RTL as changing no output:
+
+========  ====================================================================
+survivor  reading
+========  ====================================================================
+90        a bank's read-done flag reloaded after a write, which nothing reads
+102       the solver's issue flag, read only while it holds the forced value
+103       the split's line counter, whose mutated order still reaches 15 on
+          the sixteenth line (traced above)
+106       a correlator product add gated off only when the test pixel is zero
+107       a tag-valid reset, emptied anyway within the minimum reset length
+108       the correlation group count, reset at every line start
+109       a spacing bit that is already 1 at LANES = 1
+========  ====================================================================

@@ -15,3 +15,9 @@ name = "drv_stripe"
 lef = "build/eco/drv_stripe/views/drv_stripe.lef"
 gds = "build/eco/drv_stripe/final.gds"
 lib = { slow = "build/eco/drv_stripe/views/drv_stripe_ss.lib", typical = "build/eco/drv_stripe/views/drv_stripe_tt.lib", fast = "build/eco/drv_stripe/views/drv_stripe_ff.lib" }
+
+# The frozen top's window run, on the changed copy of the bench and cases
+[[extra_bench]]
+top = "drv_tb"
+files = ["build/eco/src/tb/drv_tb.sv"]
+plusargs = ["+test=window +cases=build/eco/src/tests/cases"]

@@ -17,7 +17,8 @@ module tb_stripe;
   // ---------------------------------------------------------------------------
   // settings: stripe position (which aprons exist), rows per swath, % idle
   // input cycles, % packer stalls, packer holds at every second row change,
-  // input pauses before each row, solver latency
+  // input pauses before each row, solver latency, and the wait case: a row
+  // whose resampler start meets a read conflict on the test die
 
   int unsigned seed = 1;
   int stripe = 1;
@@ -28,6 +29,9 @@ module tb_stripe;
   int hold_cycles = 0;
   int pause_cycles = 0;
   int solve_latency = 19;
+  int wait_row = -1;
+  int wait_hold = 0;
+  int wait_pause = 0;
   real period_ns = 0.7407;
 
   // ---------------------------------------------------------------------------
@@ -156,6 +160,19 @@ module tb_stripe;
         shift_x[row][k] = choice == 0 ? -8'sd128 : choice == 1 ? 8'sd127 : 8'($urandom_range(0, 255));
         choice = $urandom_range(0, 5);
         shift_y[row][k] = choice == 0 ? -8'sd128 : choice == 1 ? 8'sd127 : 8'($urandom_range(0, 255));
+      end
+      // Wait case: row wait_row reads no apron word first, and the centres
+      // of the next row keep its reference correlation reads off the cycles
+      // of the test die's.
+      if (row == wait_row) begin
+        for (int k = 0; k < 3; k++) begin
+          shift_x[row][k][7] = 1'b0;
+        end
+      end
+      if (row == wait_row + 1) begin
+        for (int k = 0; k < 3; k++) begin
+          centre_x[row][k] = -3'sd1;
+        end
       end
       if (swath > 0) begin
         first_row[row] = row % swath == 0;
@@ -289,6 +306,7 @@ module tb_stripe;
   int  running = 0;
   int  paused = 0;
   bit  half_rate_gap = 1'b0;
+  int  wait_paused = 0;
 
   function automatic logic [255:0] quad_word(int row, int line, int word);
     logic [255:0] quad;
@@ -326,6 +344,8 @@ module tb_stripe;
       needs_ready = (stripe > 0 && feed_beat == 32 * stripe - 1) || (stripe == 0 && feed_beat == 0);
       if (feed_row > 0 && feed_line == 0 && feed_beat == 0 && !centres_sent && paused < pause_cycles) begin
         paused++;
+      end else if (feed_row == wait_row + 1 && feed_line == 12 && feed_beat == 0 && wait_paused < wait_pause) begin
+        wait_paused++;
       end else if (feed_line == 0 && feed_beat == 0 && !centres_sent) begin
         paused = 0;
         solve_center_valid <= 1'b1;
@@ -402,6 +422,9 @@ module tb_stripe;
 
   int  packer_count = 0;
   logic packer_arrived = 1'b0;
+  // Set by nonblocking assignments only: the packer reads it at the same
+  // edge, and a blocking one started the hold at different cycles in the two
+  // simulators.
   longint hold_until = 0;
   int  out_row = 0;
   int  out_line = 0;
@@ -446,6 +469,13 @@ module tb_stripe;
         rate_pairs++;
         rate_end = cycle;
       end
+      // Wait case: the hold delays the resampler of wait_row into the load
+      // of the next row, so that it starts on a correlation read of bank 0
+      // with the writer on bank 0 in the next cycle. wait_hold and wait_pause
+      // set those cycles; they were found with a trace.
+      if (out_row == wait_row - 1 && out_line == 2 && out_pair == 0) begin
+        hold_until <= cycle + wait_hold;
+      end
       pairs_out++;
       out_pair++;
       if (out_pair == COLUMNS / 2) begin
@@ -455,7 +485,7 @@ module tb_stripe;
           out_line = 0;
           out_row++;
           if (hold_cycles > 0 && out_row % 2 == 1) begin
-            hold_until = cycle + hold_cycles;
+            hold_until <= cycle + hold_cycles;
           end
         end
       end
@@ -675,6 +705,19 @@ module tb_stripe;
   end
 
   // ---------------------------------------------------------------------------
+  // cycles in which every reference window of the resampler is ready and its
+  // test window is empty, where the resampler must wait
+
+  int test_window_waits = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_xbar.rs_active && dut.u_xbar.rs_allow && dut.u_xbar.rs_ref_ready == '1
+        && dut.u_xbar.u_rs_test_window.count == 0) begin
+      test_window_waits++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // run
 
   initial begin
@@ -688,6 +731,9 @@ module tb_stripe;
     void'($value$plusargs("hold=%d", hold_cycles));
     void'($value$plusargs("solve=%d", solve_latency));
     void'($value$plusargs("pause=%d", pause_cycles));
+    void'($value$plusargs("wait_row=%d", wait_row));
+    void'($value$plusargs("wait_hold=%d", wait_hold));
+    void'($value$plusargs("wait_pause=%d", wait_pause));
     if (rows > MAX_ROWS) begin
       rows = MAX_ROWS;
     end
@@ -701,7 +747,7 @@ module tb_stripe;
     ring_rst_n = 1'b1;
 
     limit = 64'(rows) * 2600 * (LANES == 1 ? 2 : 1) * (100 + 2 * gap_percent + 2 * stall_percent) / 100
-            + 64'(rows) * (hold_cycles / 2 + pause_cycles) + 6000;
+            + 64'(rows) * (hold_cycles / 2 + pause_cycles) + wait_hold + 6000;
     while (pairs_out < rows * 16 * COLUMNS / 2 && cycle < limit) begin
       @(posedge clk);
     end
@@ -719,11 +765,16 @@ module tb_stripe;
       $error("the pending set was never used");
       errors++;
     end
+    if (wait_row >= 0 && test_window_waits == 0) begin
+      $error("the wait case never left the test window empty with the references ready");
+      errors++;
+    end
 
     $display("FIGURE correlation_start_cycles %0d", first_corr_cycle - trigger_go_cycle);
     $display("FIGURE resampler_start_cycles %0d", first_rs_cycle - shift_in_cycle);
     $display("FIGURE round_trip_cycles %0d", round_trip_max);
     $display("FIGURE pending_uses %0d", pending_uses);
+    $display("FIGURE test_window_waits %0d", test_window_waits);
     if (rate_end > rate_start) begin
       $display("FIGURE rate_permille %0d", 1000 * longint'(rate_pairs) / (rate_end - rate_start + 1));
     end
