@@ -18,6 +18,7 @@ pending_set:+seed=7 +stripe=1 +rows=8 +hold=3000
 single_rows:+seed=8 +stripe=0 +rows=5 +swath=1
 mixed:+seed=9 +stripe=3 +rows=6 +gap=10 +stall=20 +hold=1500
 input_pauses:+seed=10 +stripe=1 +rows=4 +pause=3000
+window_wait:+seed=12 +stripe=1 +rows=3 +wait_row=1 +wait_hold=2875 +wait_pause=1
 "
 
 passed=0
