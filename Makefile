@@ -208,10 +208,12 @@ round-trip:
 
 # CI: the benches with mutants and coverage, and the flow from synthesis
 # through routing with its checks, for the frozen build and the arbitration
-# change, in two lanes side by side once the change's sources are patched.
-# Every step runs, and the count of passed and failed steps ends the log.
-CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top \
-  eco-model-test eco-round-trip eco-bench
+# change, in three lanes side by side once the change's sources are patched.
+# Each top bench with its mutants takes about 18 minutes, so the two builds'
+# benches take a lane each. Every step runs, and the count of passed and
+# failed steps ends the log.
+CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
+CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench
 CI_FLOW_STEPS := synth layout check-layout early check-floorplan equiv scan-shift four-state \
   eco-synth eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv
 
@@ -220,20 +222,22 @@ ci:
 	lane() { \
 	  name=$$1; shift; passed=0; failed=0; failures=""; \
 	  for step in "$$@"; do \
-	    echo "=== $$step"; \
+	    echo "=== $$step"; started=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
 	      passed=$$((passed + 1)); \
 	    else \
 	      failed=$$((failed + 1)); failures="$$failures $$step"; \
 	    fi; \
+	    echo "=== $$step took $$(($$(date +%s) - started)) s"; \
 	  done > $(BUILD)/ci/$$name.log 2>&1; \
 	  echo "$$passed $$failed$$failures" > $(BUILD)/ci/$$name.result; \
 	}; \
 	rm -f $(BUILD)/ci/*.result; \
 	lane sources eco-src; \
-	lane function $(CI_FUNCTION_STEPS) & lane flow $(CI_FLOW_STEPS) & wait; \
+	lane function $(CI_FUNCTION_STEPS) & lane eco-function $(CI_ECO_FUNCTION_STEPS) & \
+	lane flow $(CI_FLOW_STEPS) & wait; \
 	passed=0; failed=0; failures=""; \
-	for name in sources function flow; do \
+	for name in sources function eco-function flow; do \
 	  cat $(BUILD)/ci/$$name.log; \
 	  read lane_passed lane_failed lane_failures < $(BUILD)/ci/$$name.result; \
 	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
@@ -244,8 +248,8 @@ ci:
 	[ $$failed -eq 0 ]
 
 # Whole sign-off from the layout, partition first, then the project's own
-# checks, for the frozen build and then the arbitration change. Every part
-# runs; the target fails where one fails.
+# checks, for the frozen build and then the arbitration change, and last the
+# hand-off views of both. Every part runs; the target fails where one fails.
 ECO_LEVELS := drv_stripe-eco drv_top-eco
 SIGNOFF_CHECKS := flat-timing vt-share check-floorplan scan-shift four-state round-trip grid-drop
 
@@ -264,6 +268,7 @@ signoff: layout eco-layout
 	@failed=""; \
 	$(call signoff_parts,$(LEVELS),$(SIGNOFF_CHECKS)) \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
