@@ -337,3 +337,23 @@ top's own runs were not repeated on this layout. The new leaf buffers hang on
 the upper levels of the ``scan_en`` tree, so their enables see a shorter tree
 than the frozen leaves' do. ``scan_en`` is held in both sign-off modes, and
 the flow bounds its paths to 7 ns, so this was not timed further.
+
+DRC and LVS of the changed top
+==============================
+
+The changed top's merged GDS (the frozen top with the changed partition's
+GDS in all four instances) had its first DRC and LVS run with ``signoff run
+signoff/drv_top-eco.toml --only drc,lvs``. The GDS was copied aside when the
+run started, from the changed layout before its scan stitch, and the layout
+was rebuilt with the stitched chains while the run went on, so we count this
+run for the layout before the stitch. Both checks passed::
+
+    PASS  lvs          7 of 7 items passed, 1844 s
+            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+            note: traced to their pins, and not checked inside: drv_stripe
+    PASS  drc          3 of 3 items passed, 5577 s
+            note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+            note: 360161 markers lie in 14 rules that stock blocks break too, and are not judged
+
+The DRC took 93 minutes against 67 for the frozen top, because a mutant run
+and the layout ECO shared the machine with it.

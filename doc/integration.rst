@@ -1,0 +1,477 @@
+=========================================
+Die registration voter: integration notes
+=========================================
+
+The die registration voter, ``drv_top``, aligns each test die of the swath with
+its three neighbours and streams the voted reference and the clipped test
+difference to the defect detector. It runs at 1.35 GHz (``clk``, 740.7 ps) on
+ASAP7 and holds four instances of one hardened partition, ``drv_stripe``, and
+66 SRAMs of 256 x 64 bits. The chip takes it as a hard macro. This note gives
+what you need to place, connect, time and power it without reading our flow.
+The behaviour behind the ports is in the specification and the interface.
+
+There are two builds with the same outline, pins, top layout and bump pattern.
+The frozen build is the RTL at its freeze. The changed build adds the
+arbitration change (a vote floor for each partition), built as an ECO on the
+frozen partition, so all four instances take it. The views of both are made
+by ``make handoff`` into ``build/handoff/frozen`` and ``build/handoff/eco``:
+GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode,
+for ``drv_top`` and ``drv_stripe``.
+
+The block is not signed off yet. The last section lists what is open.
+
+Every figure below names the run or report it comes from. Sign-off figures of
+the frozen build are those of the run record "Sign-off runs, both levels"
+(section "After the gap test"), and those of the changed build come from the
+run record "Arbitration change, ECO on the partition" (section "Sign-off").
+
+Outline and orientation
+=======================
+
+The die is 542.268 x 271.140 um (147,031 um2) with its origin at (0, 0), and
+the core is 541.080 x 269.730 um at (0.594, 0.810). The partitions stand at
+(0.576, 0.576) and (0.576, 141.504) on the west, and mirrored about the y axis
+(FN) at (295.938, 0.576) and (295.938, 141.504) on the east. That leaves
+channels of 11.868 um between the stacked pairs and a column of 49.608 um
+down the middle, which holds the top's own logic and, at its north end, the
+two position-table SRAMs. All of this is from the routed top
+(``build/drv_top/final.def``).
+
+The block is drawn in R0, and the pin sides, bump pattern and drop figures
+below hold for that orientation. The pins follow the kit's layer directions
+(M4, M6 and M8 horizontal, M5, M7 and M9 vertical), so any orientation that
+keeps the rows horizontal keeps every pin on a layer of its edge. A turn by
+90 degrees does not, so the block must not be turned.
+
+Pins
+====
+
+There are 488 signal pins and the two supply nets. The pixel streams enter on
+the west edge, the detector and shift streams leave on the east edge, both at
+the mouth of the channel between the stacked partitions, and clocks, resets,
+ring and scan sit on the south edge under the column. The north edge has no
+pins. Counted from ``build/drv_top/final.def``:
+
+=====  ======  ======  ======  ======  =====
+edge   M4      M5      M6      M7      total
+=====  ======  ======  ======  ======  =====
+west   151             113             264
+east   105             74              179
+south          26              19      45
+north                                  0
+=====  ======  ======  ======  ======  =====
+
+By bus, with the span of the pins along their edge (y on the west and east
+edges, x on the south edge):
+
+========================  ===  ====  =====  =====================  ===================
+pins                      dir  bits  edge   layers                 span (um)
+========================  ===  ====  =====  =====================  ===================
+``pix_test_data``         in   64    west   36 on M4, 28 on M6     135.612 to 140.944
+``pix_ref0_data``         in   64    west   41 on M4, 23 on M6     130.380 to 137.676
+``pix_ref1_data``         in   64    west   34 on M4, 30 on M6     130.832 to 138.384
+``pix_ref2_data``         in   64    west   35 on M4, 29 on M6     131.344 to 140.220
+``pix_*_valid``           in   4     west   1 on M4, 3 on M6       139.280 to 141.008
+``pix_*_ready``           out  4     west   M4                     139.308 to 140.988
+``det_data``              out  128   east   81 on M4, 47 on M6     130.044 to 141.228
+``det_valid``             out  1     east   M6                     135.568
+``det_ready``             in   1     east   M4                     135.612
+``shift_data``            out  48    east   22 on M4, 26 on M6     130.524 to 140.412
+``shift_valid``           out  1     east   M4                     135.756
+``clk``                   in   1     south  M5                     288.060
+``ring_clk``              in   1     south  M7                     277.264
+``rst_n``                 in   1     south  M5                     267.996
+``ring_rst_n``            in   1     south  M5                     270.108
+``ring_sdi``              in   1     south  M5                     269.004
+``ring_shift``            in   1     south  M5                     269.100
+``ring_update``           in   1     south  M7                     267.664
+``ring_sdo``              out  1     south  M7                     288.016
+``scan_en``               in   1     south  M7                     271.120
+``scan_in``               in   18    south  11 on M5, 7 on M7      246.348 to 295.932
+``scan_out``              out  18    south  10 on M5, 8 on M7      246.544 to 295.696
+========================  ===  ====  =====  =====================  ===================
+
+The bits of a bus alternate between the two layers of their edge as the pin
+placer found room, so take each bit's layer from the LEF. The pin shapes sit
+at the die edge and measure 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6,
+and the same turned on M5 and M7. The 264 west pins share 10.6 um of the
+edge, so the chip's route to them needs both layers.
+
+The supply pins are the M9 straps. Each rail has 100 straps, 1.6 um wide, at a
+5.4 um pitch, from y = 0.801 to 270.549 um. VDD straps are centred at
+x = 5.994 + 5.4 i and VSS straps at x = 3.294 + 5.4 i (i = 0 to 99), as the
+routed top's DEF gives them.
+
+Clocks
+======
+
+``clk`` (740.7 ps) and ``ring_clk`` (5 ns) are asynchronous to each other. In
+the shift mode both run at 10 ns with ``scan_en`` high. Each enters at its
+south pin and is spread by the block's own trees, built to at most 650 ps of
+insertion, 60 ps of skew inside a partition and 120 ps across the block
+(specification, "Size, floorplan and clocking").
+
+The table gives the insertion delay from the block pin to every flip-flop and
+SRAM clock pin (72,796 sinks of ``clk``, the 66 SRAMs among them, and 627 of
+``ring_clk``). The figures are the late latencies of the flat timing run across
+both levels (``make flat-timing``, functional mode), with the 5% late derate
+of the SDC. We ran it on the current routed netlists and parasitics of both
+levels, and its worst figures equal those of the recorded sign-off run.
+
+============  ======  ============  =========  ===========  ==============
+clock         corner  least (ps)    most (ps)  skew, block  skew, one
+                                               (ps)         partition (ps)
+============  ======  ============  =========  ===========  ==============
+``clk``       SS      364.9         417.1      52.2         46.4
+``clk``       TT      not measured
+``clk``       FF      219.0         262.5      43.5         37.4
+``ring_clk``  SS      189.7         205.1      15.3         2.6
+``ring_clk``  TT      not measured
+``ring_clk``  FF      118.6         127.3      8.7          1.9
+============  ======  ============  =========  ===========  ==============
+
+For hold the early arrivals matter. With the 5% early derate the earliest
+``clk`` sink sees the edge 313.2 ps after the pin at SS and 190.4 ps at FF
+(same runs). The mean late arrival over the whole block is 384.0 ps at SS and
+238.9 ps at FF.
+
+TT was not measured from the block pin to the partitions' flip-flops. The
+flat timing script takes SS and FF only and stops on any other corner, and no
+other run times both levels together. The sign-off runs time each level alone
+at TT. There the top's own 6,830 ``clk`` flip-flops see 283.9 to 297.1 ps from
+the ``clk`` pin (sign-off run of ``drv_top-eco``, whose top layout is the
+frozen build's), and a partition's 16,475 ``clk`` flip-flops see 165.3 to 201.5
+ps from the partition's own clock pin (sign-off run of ``drv_stripe``). These
+two ranges cannot be added, since neither run gives the top's delay to the
+partitions' clock pins, and the sign-off's figures read about 22 ps below the
+flat run's for the same flip-flops at SS.
+
+In the changed build the flat run (``make eco-flat-timing``, reports in
+``build/eco/flat/``) gave ``clk`` 365.3 to 417.1 ps at SS and 219.2 to 262.5 ps
+at FF, with 51.8 and 43.3 ps of skew across the block, and ``ring_clk`` 190.5
+to 205.1 ps and 119.1 to 127.8 ps. These figures predate the rebuild of that
+build's scan chains.
+
+The constraints assume that a BUFx4_ASAP7_75t_R drives each clock pin.
+
+Port budgets
+============
+
+Port budgets count from the mean clock arrival at the block's registers, not
+from the edge at the clock pin. At SS that arrival is about 385 ps after the
+edge at the ``clk`` pin, at TT 289 ps and at FF 236 ps (mean over the top's
+own registers, sign-off run of ``drv_top-eco``). So an input budget of 300 ps
+asks for data at the pin by about 685 ps after the ``clk`` edge at SS. Every
+minimum delay is 0. The budgets are those of the locked limits of the top and
+of ``flow/drv_top.func.sdc``, and both sign-off runs of the top hold them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 20 24
+
+   * - ports
+     - clock
+     - input arrives by
+     - chip's share of an output
+   * - ``pix_*_valid``, ``pix_*_data``
+     - ``clk``
+     - 300 ps
+     -
+   * - ``pix_*_ready``
+     - ``clk``
+     -
+     - 330 ps
+   * - ``det_ready``
+     - ``clk``
+     - 300 ps
+     -
+   * - ``det_valid``, ``det_data``, ``shift_valid``, ``shift_data``
+     - ``clk``
+     -
+     - 330 ps
+   * - ``ring_sdi``, ``ring_shift``, ``ring_update``
+     - ``ring_clk``
+     - 2.2 ns
+     -
+   * - ``ring_sdo``
+     - ``ring_clk``
+     -
+     - 2.2 ns
+   * - ``scan_in``, ``scan_out``
+     - that of the chain
+     - 30% of the period
+     - 30% of the period
+   * - ``scan_en``
+     - ``clk``
+     - 222 ps
+     -
+   * - every port, shift mode
+     - both, 10 ns
+     - 3 ns
+     - 3 ns
+
+An output's share is its output delay, so the block drives a ``clk`` output
+valid by 410.7 ps after the mean arrival and leaves 330 ps to the chip. The
+budgets assume a BUFx2_ASAP7_75t_R driving every input and 4 fF on every
+output. The resets have no budget. They are asynchronous, bounded only to
+740.7 ps from the pin to the first synchronizer stages inside, and have no
+hold check.
+
+The partitions' budgets follow from the top's column registers, since every
+partition port is registered next to its pin and every top net to a partition
+starts or ends at a register in the column (specification, "Partition
+budget"). They are set in ``flow/drv_stripe.func.sdc`` and count from the
+partition's own mean clock arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - partition ports
+     - clock
+     - budget
+   * - ``wr_valid``, ``wr_data``, ``wr_apron_*``, ``line_go``, ``solve_*``,
+       ``res_ready``
+     - ``clk``
+     - arrive by 400 ps
+   * - ``wr_ready``, ``peak_*``, ``res_valid``, ``res_data``
+     - ``clk``
+     - leave by 250 ps (output delay 490.7 ps)
+   * - ``ring_sdi``, ``ring_shift``, ``ring_update``, ``ring_sdo``
+     - ``ring_clk``
+     - 2.2 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - that of the chain
+     - 30% of the period
+   * - every port, shift mode
+     - both, 10 ns
+     - 3 ns
+
+The top's route between a column register and a partition pin then has 300 ps
+each way. These budgets stay inside the block, and the chip meets them only
+through the partition's own timing views.
+
+Resets
+======
+
+Both resets are asynchronous and active low at their pins, and each is
+synchronized into both clock domains inside the block and again inside each
+partition. Inside, every reset is synchronous, so both clocks must run while a
+reset is asserted.
+
+==================  =========  ========================================================
+pin                 minimum    effect
+==================  =========  ========================================================
+``rst_n``           50 ns      every ``clk``-domain register to its reset value, the
+                               configuration to its defaults and both position tables
+                               marked not complete; ``pix_*_ready`` and ``det_valid``
+                               low. The SRAM contents are kept but not used.
+``ring_rst_n``      50 ns      every ``ring_clk``-domain register to its reset value; a
+                               pending ring update is cancelled. Traffic goes on.
+==================  =========  ========================================================
+
+The 50 ns (67 ``clk`` cycles, 10 ``ring_clk`` cycles) cover the synchronizer in
+the slower domain, the synchronous clearing of every pipeline and a full pass
+of the ring's handshake (specification, "Resets"). The ``pix_*_ready`` outputs
+stay low for 8 ``clk`` cycles after the reset ends.
+
+Configuration ring
+==================
+
+The ring is one shift register on ``ring_clk``. From ``ring_sdi`` it runs
+through the top segment (102 bits) and the segments of stripes 0, 1, 2 and 3
+(97 bits each) to ``ring_sdo``, 490 bits in all. On each ``ring_clk`` edge with
+``ring_shift`` high every bit moves one place toward ``ring_sdo``. Bit 0 of a
+segment is the one nearest ``ring_sdo``, so the first bit shifted in lands in
+bit 0 of stripe 3:
+
+===================  ===========  ======================================
+shift order          segment      bits
+===================  ===========  ======================================
+0 to 96              stripe 3     0 to 96
+97 to 193            stripe 2     0 to 96
+194 to 290           stripe 1     0 to 96
+291 to 387           stripe 0     0 to 96
+388 to 489           top          0 to 101
+===================  ===========  ======================================
+
+The top registers ``ring_sdi``, ``ring_shift`` and ``ring_update`` at its pins
+and ``ring_sdo`` leaves from a register, so the host sees one ``ring_clk``
+cycle of latency at each end.
+
+To program the block, shift the 490 bits with ``ring_shift`` high, then pulse
+``ring_update`` for one ``ring_clk`` cycle with ``ring_shift`` low. Every
+segment then copies its configuration fields and hands them to the ``clk``
+domain through a toggle handshake, and they act from the next ``clk`` cycle.
+An update that arrives while the previous one is still pending is refused and
+sets the segment's ``update_refused`` flag. To read the status back, send an
+update and shift the ring out at least 8 ``ring_clk`` cycles later. Note that
+an update transfers every configuration field of every segment. The top
+segment's ``table_write`` and ``table_complete`` act once per transfer, so keep
+them at 0 unless a table write or mark is meant, and send ``swath_rows`` and
+``prior_weight`` with their current values. With the top segment's ``scope``
+bit (bit 0) set, an update reaches the top segment only, so a table write
+needs just 102 shifts. The field tables are in the interface, "Configuration
+ring".
+
+Each stripe segment holds a 24-bit ``floor`` field in bits 23:0, with the
+heights of the last row fitted in bits 47:24, 71:48 and 95:72 (one per
+reference). In the frozen build the floor is shifted but has no function. In
+the changed build it is the partition's vote floor F. A reference whose peak
+height is below F is left out of that row's vote, which then takes the mean of
+the other two or the one strong reference, and stays the median when all
+three are weak (specification, "Vote with a floor (arbitration change)"). Each partition has
+its own floor. F resets to 0, which gives exactly the frozen build's output.
+A new floor applies from the first row fitted after its transfer, and rows
+already fitted keep their flags. For example, to give stripe 1 a floor of
+4,000, shift 4,000 into stream positions 194 to 217 (bit 0 first), with every
+other field at the value it should keep and ``scope`` at 0, and send an
+update. The heights read back through the ring help to choose a floor.
+
+Scan
+====
+
+The frozen build has 18 chains, each with its own ``scan_in`` and
+``scan_out`` pin. One ``scan_en`` pin drives all of them. It must be held low
+in functional mode, which the constraints assume, and in the shift mode both
+clocks run at 10 ns with ``scan_en`` high. The ring-domain chains shift on
+``ring_clk``. The lengths come from the routed netlists of both levels
+(``scripts/scan_chains.py drv_top build/drv_top/final.v
+build/drv_stripe/final.v``):
+
+=======  ===========  ============  ==========  ======================
+chain    owner        clock         flip-flops  ``scan_out`` gives
+=======  ===========  ============  ==========  ======================
+0        top          ``clk``       6,830       the bit shifted in
+1        top          ``ring_clk``  199         its complement
+2 + 4S   partition S  ``clk``       5,491       its complement
+3 + 4S   partition S  ``clk``       5,492       the bit shifted in
+4 + 4S   partition S  ``clk``       5,492       the bit shifted in
+5 + 4S   partition S  ``ring_clk``  107         its complement
+=======  ===========  ============  ==========  ======================
+
+S runs from 0 to 3, so chains 2 to 17 belong to the partitions. The longest
+chain needs 6,830 shift cycles, 68.3 us at 100 MHz. All 73,357 flip-flops of
+the frozen build are on a chain.
+
+The changed build has the same 18 chains and pins. Its layout ECO builds the
+66 registers that the change adds in each partition as scan flops and
+stitches each into a chain of its own clock, next to its neighbours, so
+every flip-flop is on a chain there too. Each partition's chains then hold
+5,521, 5,503 and 5,493 ``clk`` flip-flops and 131 ``ring_clk`` flip-flops
+(chains 2 + 4S to 5 + 4S), as the ECO stage's chain report gives them
+(run record "Arbitration change, ECO on the partition", section "The new
+registers on the scan chains"). The top's chains are unchanged, so the
+longest is still 6,830.
+
+Power
+=====
+
+The block takes both rails from the chip's bumps, which land on its M9
+straps. Each rail has a bump every 50 um in x and y. The bumps stand in rows
+25 um apart, VDD and VSS taking turns, at x = 21.134 + 50 i um (i = 0 to 10)
+and y = 10.570 + 25 j um (j = 0 to 10), VDD on even j. That is 66 VDD bumps in
+6 rows and 55 VSS bumps in 5 rows, each pad 16 um square (specification,
+"Power grid and bumps", and ``flow/top/pdn.tcl``). Under each pad the rail
+lands on three of its M9 straps, 198 feed points on VDD and 165 on VSS
+(``build/drv_top/power_sources.toml``). The chip must place its bumps on this
+pattern, because every drop figure below assumes it.
+
+============  ================================  ======  =========  ==============================
+layer         grid                              width   pitch of   straps in the routed top
+                                                (um)    a pair     (``build/drv_top/final.def``)
+                                                        (um)
+============  ================================  ======  =========  ==============================
+M9            vertical, the block's pins        1.6     5.4        100 VDD, 100 VSS, full height
+M8            horizontal, top                   1.6     5.4        49 VDD, 50 VSS, full width
+M7            vertical, top                     0.544   10.8       50 VDD, 50 VSS
+M6 and below  both levels' own grids
+============  ================================  ======  =========  ==============================
+
+The M8 and M9 straps of the two rails keep 1.1 um between them. The partitions
+take their supply on M6 pins that the top's M7 straps meet (``flow/top/pdn.tcl``
+and ``flow/stripe/pdn.tcl``).
+
+The block draws 615.7 mW at TT on the workload, about 880 mA on each rail at
+0.7 V, 13.3 mA a VDD bump and 16.0 mA a VSS bump (sign-off run of ``drv_top``,
+each partition at its own run's 145.9 mW). The changed build draws 616.4 mW.
+These are averages over the workload, from an activity run without cell
+delays. No figure at SS
+or FF and no peak current were measured.
+
+The drop limit is 3% per rail, shared 1% inside a partition (from its M6
+supply pins) and 2% above it (from the bumps to the partitions' pins and the
+top's own cells):
+
+==============================  =====  =====  =====  ======================================
+share                           limit  VDD    VSS    check
+==============================  =====  =====  =====  ======================================
+inside a partition              1%     0.27%  0.23%  sign-off IR check of ``drv_stripe``
+bumps to partition pins         2%     0.97%  1.21%  ``make grid-drop``
+both                            3%     1.24%  1.48%  ``make grid-drop``
+inside a partition, changed     1%     0.32%  0.24%  sign-off IR check of ``drv_stripe-eco``
+bumps to pins, changed          2%     0.97%  1.21%  ``make eco-grid-drop``
+both, changed                   3%     1.29%  1.54%  ``make eco-grid-drop``
+==============================  =====  =====  =====  ======================================
+
+The worst VSS point of the top lies at the south-east corner, (541.2, 2.6),
+at 8.47 mV. ``make grid-drop`` solves each rail's M6 to M9 grid from the
+routed top as a resistor network with the kit's sheet and via resistances,
+feeds each partition along its M6 pins and holds the bump feed points at the
+supply. It leaves out the drop below M6 of the top's own cells (run record
+"IR drop at the top"). We ran it again on the current routed top, with the
+top's own cells at the power of the ``drv_top-eco`` sign-off run on the same
+top layout, and it gave the same figures and 879.6 mA drawn on each rail. The sign-off command's own IR check of the top reads 5.9%
+on VDD and 5.7% on VSS, because it takes each partition's whole current in at
+one M1 node at its centre. That item stays open as a fault of the command.
+
+Routing layers
+==============
+
+Signals of the partitions stay on M1 to M6 and those of the top on M1 to M7,
+which the sign-off routing check holds at both levels. M8 and M9 carry the
+block's grid over its whole outline. Between the straps of the two rails the
+gap is 1.1 um, and the kit's technology LEF asks for 1.0 um beside metal of
+1.0 um width or more over a parallel run of 1.8 um, so no signal wire can run
+along them. No
+layer is left for the chip to route across the block. The chip reaches the
+pins at the die edge, on M4 and M6 from the west and east and on M5 and M7
+from the south, and its bumps land on the M9 straps.
+
+Estimates
+=========
+
+The SRAM has a typical view only, so these figures are estimates:
+
+- Every timing path into or out of an SRAM, at every corner. The SDC derates
+  the SRAM's cells by 10% where other cells take 5%.
+- The arrival at the SRAM clock pins in the insertion table, which takes the
+  typical pin load at SS and FF too.
+- The SRAMs' power, 108.3 mW of each partition's 145.9 mW and 13.5 mW at the
+  top, 447 mW of the block's 615.7 mW in all (sign-off power of both levels).
+- The current per rail and every drop figure above, which follow from that
+  power.
+
+Not signed off
+==============
+
+The partition's sign-off run passes in both builds. The block is open on
+these items, which the sign-off's list of open items and the project overview
+("Closed and open") name:
+
+=========================================  ========================================================
+item                                       state
+=========================================  ========================================================
+top, mutants in control logic              13 of 20 caught against a bar of 14 (12 of 20 by the
+                                           design's own bench); the 7 survivors change no output
+                                           by a reading of the RTL (run record "Mutants")
+top, the command's IR check                5.9% and 5.7% against 2%, from a one-node model of each
+                                           partition; ``make grid-drop`` stands in and passes
+sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
+                                           x and 6.3/64 px in y (model tests)
+changed top, DRC and LVS                   passed on the merged GDS of the changed layout before
+                                           its scan stitch; not yet run on the stitched one
+changed build, whole ``make signoff``      not run from a clean checkout; its figures come from
+                                           separate runs
+clock insertion at TT                      not measured
+=========================================  ========================================================
