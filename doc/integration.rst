@@ -469,8 +469,8 @@ top, the command's IR check                5.9% and 5.7% against 2%, from a one-
                                            partition; ``make grid-drop`` stands in and passes
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
-changed top, DRC and LVS                   passed on the merged GDS of the changed layout before
-                                           its scan stitch; not yet run on the stitched one
+changed top, DRC and LVS                   DRC passed on the merged GDS of the changed layout,
+                                           LVS on the one before its scan stitch
 changed build, whole ``make signoff``      not run from a clean checkout; its figures come from
                                            separate runs
 clock insertion at TT                      not measured

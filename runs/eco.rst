@@ -345,8 +345,11 @@ The changed top's merged GDS (the frozen top with the changed partition's
 GDS in all four instances) had its first DRC and LVS run with ``signoff run
 signoff/drv_top-eco.toml --only drc,lvs``. The GDS was copied aside when the
 run started, from the changed layout before its scan stitch, and the layout
-was rebuilt with the stitched chains while the run went on, so we count this
-run for the layout before the stitch. Both checks passed::
+was rebuilt with the stitched chains 13 minutes into the run. The LVS began
+about a minute after the start and so read the GDS before the stitch, while
+the DRC cut its windows 16 minutes after the start (``deck.drc`` and
+``window0.gds`` are dated then), from the GDS with the stitched chains. Both
+checks passed::
 
     PASS  lvs          7 of 7 items passed, 1844 s
             note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
