@@ -43,6 +43,45 @@ below hold for that orientation. The pins follow the kit's layer directions
 keeps the rows horizontal keeps every pin on a layer of its edge. A turn by
 90 degrees does not, so the block must not be turned.
 
+Layout pictures
+===============
+
+The pictures are drawn from the final DEFs by ``scripts/layout_picture.py``
+(``make layout-pictures``). In the top, the four partitions are outlined and
+lightly tinted, and the column and the channels hold the top's own cells,
+shaded by unit. The stream join runs along the west channel from the pixel
+pins, the packer fills the east channel out to the detector pins, and the
+shift solver takes the middle of the column, with the two table SRAMs at its
+north end. The split's registers sit against the partitions' pin edges, and
+each wire that reaches a partition is drawn in that partition's colour. The
+M8 and M9 straps show as a faint grid over the whole block.
+
+.. image:: images/drv_top_layout.png
+   :alt: routed top level with its units, wires, straps and pins
+
+In the partition the 16 SRAMs stand in two rows of eight along the north and
+south edges, labelled by die and bank (T.0 is bank 0 of the test die, R1.2
+bank 2 of reference 1). The bank registers sit in the channels beside the
+SRAM pairs, the read windows and crossbar fill the central band, the
+correlator takes the west end and the peak fit the upper middle. The
+resampler sits by the south-east SRAMs, and the result FIFO, ring segment and
+port registers line the east edge, where every pin is. Synthesis flattened
+the logic, so only 16,661 of the 91,060 cells (mostly registers) carry their
+unit in their names; the picture gives every other cell the unit that most
+of its neighbours on its nets belong to.
+
+.. image:: images/drv_stripe_layout.png
+   :alt: routed partition with its banks and its cells shaded by unit
+
+The changed partition is drawn the same way, with its 453 added cells in red
+and the places of the 67 removed cells as black squares. The new cells
+gather between banks R2.2 and R2.3 at the south edge, where the vote sits,
+and along the east edge through the patch control and the ring segment,
+where the floor registers are.
+
+.. image:: images/drv_stripe_eco_layout.png
+   :alt: changed partition with its new cells marked
+
 Pins
 ====
 
