@@ -206,12 +206,14 @@ four-state: layout
 round-trip:
 	bash tools/run_round_trip.sh $(SIMCHECKS)/round_trip
 
-# CI: the benches with mutants and coverage, and the flow from synthesis
-# through routing with its checks, for the frozen build and the arbitration
-# change, in three lanes side by side once the change's sources are patched.
-# Each top bench with its mutants takes about 18 minutes, so the two builds'
-# benches take a lane each. Every step runs, and the count of passed and
-# failed steps ends the log.
+# CI: the benches with coverage, and the flow from synthesis through routing
+# with its checks, for the frozen build and the arbitration change, in three
+# lanes side by side once the change's sources are patched. The frozen top's
+# bench runs with mutants. The changed top's mutants are left to its whole
+# sign-off run, because each top's mutant check spends 14 minutes in two
+# proof processes of 10 to 11 GB, and two such checks side by side took the
+# machine to 46 of its 48 GB. Every step runs and prints its time, and the
+# count of passed and failed steps ends the log.
 CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
 CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench
 CI_FLOW_STEPS := synth layout check-layout early check-floorplan equiv scan-shift four-state \
@@ -375,7 +377,13 @@ eco-equiv: $(ECO)/drv_stripe/equiv.done
 
 eco-bench: $(ECO)/src.done
 	$(SIGNOFF) run signoff/drv_stripe-eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_drv_stripe-eco
-	$(SIGNOFF) run signoff/drv_top-eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench_drv_top-eco
+	$(SIGNOFF) run signoff/drv_top-eco.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_drv_top-eco
+
+# The changed top's mutants, which the whole sign-off run of drv_top-eco
+# also draws
+.PHONY: eco-mutants
+eco-mutants: $(ECO)/src.done
+	$(SIGNOFF) run signoff/drv_top-eco.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants_drv_top-eco
 
 eco-check-layout: eco-layout
 	$(PYTHON) scripts/check_layout.py drv_stripe-eco=$(ECO)/drv_stripe
