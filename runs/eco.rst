@@ -360,3 +360,55 @@ checks passed::
 
 The DRC took 93 minutes against 67 for the frozen top, because a mutant run
 and the layout ECO shared the machine with it.
+
+Whole sign-off of the changed partition with its chains
+=======================================================
+
+``signoff run signoff/drv_stripe-eco.toml`` ran whole on the layout with the
+stitched chains (commit ``928fb07``, layout of ``30e76b7``) under the locked
+limits with the outline goal. It passed in 47 minutes:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 711 s
+    PASS  mutants      2 of 2 items passed, 780 s
+    PASS  lvs          7 of 7 items passed, 1068 s
+    PASS  drc          3 of 3 items passed, 1681 s
+    PASS  ir           2 of 2 items passed, 2434 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS drv_stripe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+==========================  ===================  ===================
+figure                      before the stitch    with the chains
+==========================  ===================  ===================
+setup slack, SS             +29.1 ps             +30.2 ps
+hold slack, FF              +6.8 ps              +4.4 ps
+clock slew at TT            51.0 ps              51.8 ps
+IR drop, VDD and VSS        0.32%, 0.24%         0.33%, 0.24%
+power on the workload       146.1 mW             146.1 mW
+mutants, all and control    90% and 95%          93% and 95%
+registers proved equal      16,582               16,648
+die area (goal 31,718)      not a goal then      31,717 um2
+cells added (goal 1,000)    434                  453
+==========================  ===================  ===================
+
+The worst hold path is the frozen input path from ``wr_data[255]`` to
+``word_data[255]``, as in the frozen build (+6.3 ps there). The figures stay
+within the record's bounds of ``runs/signoff.csv``, which still holds the
+first run's figures.
+
+The project's own checks on the stitched layout gave::
+
+    check_floorplan: 0 failed
+    scan shift drv_stripe: PASS, 4 chains, 5596 bits checked in 5561 cycles
+    scan shift drv_top: PASS, 18 chains, 50039 bits checked in 6870 cycles
+    SS func setup worst     10.6 ps  total        0.0 ps
+    FF func hold  worst      2.4 ps  total        0.0 ps
+    clk       block       72964    365.4    417.1    51.7  insertion 650, skew 120  PASS
+    PASS  drv_stripe: SLVT 19177 of 91446 cells, 21.0% (at most 35%; R 60195, L 12074, SL 19177)
+    round trip: PASS, round_trip_cycles 31 over 7 patch rows, limit 40
+    four state netlist: PASS, 7 control outputs known in all 200 cycles after reset (known from reset cycle 16)
+
+Flat setup reads +10.6 ps at SS against +6.6 ps before the stitch. We did not
+trace which path moved.
