@@ -391,7 +391,14 @@ chain    owner        clock         flip-flops  ``scan_out`` gives
 
 S runs from 0 to 3, so chains 2 to 17 belong to the partitions. The longest
 chain needs 6,830 shift cycles, 68.3 us at 100 MHz. All 73,357 flip-flops of
-the frozen build are on a chain.
+the frozen build are on a chain, the stages of the reset synchronizers and of
+the ring's two-flop synchronizers among them. The layout stitches them like
+any other flop, and only keeps a chain from ending on a synchronizer's first
+stage. Because
+every reset inside the block is synchronous, a shift with ``scan_en`` high
+moves the chains whatever the synchronizers hold, but a capture cycle can
+reset a domain from the values shifted into its synchronizer. Test patterns
+must set those stages as they mean the domain's reset to be.
 
 The changed build has the same 18 chains and pins. Its layout ECO builds the
 66 registers that the change adds in each partition as scan flops and
