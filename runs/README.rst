@@ -192,6 +192,24 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 434 cells added, 67 removed, 0 moved
+   * - top mutants with the directed window run (``mutants.rst``)
+     - drv_top
+     - mutant check: 26 of 30, 13 of 20 in control logic (bar 14)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unchanged
+   * - arbitration change, new registers on the scan chains (``eco.rst``)
+     - drv_stripe-eco
+     - sign-off: SIGNOFF PASS, 30 checks, outline goal met; scan shift through every chain
+     - +30.2
+     - 0
+     - +4.4
+     - none
+     - 0
+     - 453 cells added, 67 removed, 0 moved
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared
