@@ -210,6 +210,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 453 cells added, 67 removed, 0 moved
+   * - arbitration change, changed top in full with DRC and LVS (``eco.rst``)
+     - drv_top-eco
+     - sign-off: OPEN on the listed mutants and IR items only; DRC and LVS pass
+     - +19.0
+     - 0
+     - +8.0
+     - none
+     - 0
+     - top unchanged; control mutants 13 of 20
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

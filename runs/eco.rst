@@ -412,3 +412,35 @@ The project's own checks on the stitched layout gave::
 
 Flat setup reads +10.6 ps at SS against +6.6 ps before the stitch. We did not
 trace which path moved.
+
+Whole sign-off of the changed top
+=================================
+
+``signoff run signoff/drv_top-eco.toml`` then ran whole, DRC and LVS of the
+merged GDS and the mutants included, on the same commit. It is open on the
+two listed items only, the same as the frozen top's:
+
+::
+
+    PASS  gatesim      24 of 24 items passed, 519 s
+    PASS  clocks       16 of 16 items passed, 872 s
+    OPEN  mutants      1 of 2 items passed, 1243 s
+            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    OPEN  ir           0 of 2 items passed, 1322 s
+            fail drop/VDD: 5.9111 % (at most 2), 41.4 mV at u_stripe0 (123.453, 65.196)
+    PASS  lvs          7 of 7 items passed, 1772 s
+    PASS  drc          3 of 3 items passed, 3575 s
+            note: the deck ran on 308 of the die's 1540 windows; --seed draws others
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF OPEN drv_top-eco (not signed off): 28 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults
+
+Setup was +19.0 ps (``u_stripe3/peak_valid`` into the solver) and hold +8.0
+ps, the clock slew 35.9 ps at TT, and the power 616.4 mW on the workload. The
+mutants over all modules were 26 of 30 (bar 26), and in control logic 13 of
+20 with the window run (12 of 20 by the design's own bench); the survivors
+are the frozen top's seven. ``make eco-grid-drop`` on this run's power gave
+0.967% on VDD and 1.211% on VSS against 2%, 1.544% in all with the changed
+partition's 0.333%. Its LVS traced the GDS's metal and vias to the cells' and
+partitions' pins (0 opens in 41,411 nets, 0 shorts); the partitions were
+checked inside by their own run.
