@@ -23,7 +23,9 @@ The block is not signed off yet. The last section lists what is open.
 Every figure below names the run or report it comes from. Sign-off figures of
 the frozen build are those of the run record "Sign-off runs, both levels"
 (section "After the gap test"), and those of the changed build come from the
-run record "Arbitration change, ECO on the partition" (section "Sign-off").
+run record "Arbitration change, ECO on the partition" (sections "Whole
+sign-off of the changed partition with its chains" and "Whole sign-off of the
+changed top").
 
 Outline and orientation
 =======================
@@ -185,11 +187,11 @@ two ranges cannot be added, since neither run gives the top's delay to the
 partitions' clock pins, and the sign-off's figures read about 22 ps below the
 flat run's for the same flip-flops at SS.
 
-In the changed build the flat run (``make eco-flat-timing``, reports in
-``build/eco/flat/``) gave ``clk`` 365.3 to 417.1 ps at SS and 219.2 to 262.5 ps
-at FF, with 51.8 and 43.3 ps of skew across the block, and ``ring_clk`` 190.5
-to 205.1 ps and 119.1 to 127.8 ps. These figures predate the rebuild of that
-build's scan chains.
+In the changed build, with its new registers on the scan chains, the flat
+run (``make eco-flat-timing``, reports in ``build/eco/flat/``) gave ``clk``
+365.4 to 417.1 ps at SS and 219.3 to 262.4 ps at FF, with 51.7 and 43.1 ps of
+skew across the block, and ``ring_clk`` 190.9 to 205.1 ps and 119.3 to 128.4
+ps.
 
 The constraints assume that a BUFx4_ASAP7_75t_R drives each clock pin.
 
@@ -455,9 +457,9 @@ share                           limit  VDD    VSS    check
 inside a partition              1%     0.27%  0.23%  sign-off IR check of ``drv_stripe``
 bumps to partition pins         2%     0.97%  1.21%  ``make grid-drop``
 both                            3%     1.24%  1.48%  ``make grid-drop``
-inside a partition, changed     1%     0.32%  0.24%  sign-off IR check of ``drv_stripe-eco``
+inside a partition, changed     1%     0.33%  0.24%  sign-off IR check of ``drv_stripe-eco``
 bumps to pins, changed          2%     0.97%  1.21%  ``make eco-grid-drop``
-both, changed                   3%     1.29%  1.54%  ``make eco-grid-drop``
+both, changed                   3%     1.30%  1.54%  ``make eco-grid-drop``
 ==============================  =====  =====  =====  ======================================
 
 The worst VSS point of the top lies at the south-east corner, (541.2, 2.6),
@@ -515,8 +517,6 @@ top, the command's IR check                5.9% and 5.7% against 2%, from a one-
                                            partition; ``make grid-drop`` stands in and passes
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
-changed top, DRC and LVS                   DRC passed on the merged GDS of the changed layout,
-                                           LVS on the one before its scan stitch
 changed build, whole ``make signoff``      not run from a clean checkout; its figures come from
                                            separate runs
 clock insertion at TT                      not measured
