@@ -221,3 +221,18 @@ every figure equals the run on ``0584811``:
 
 The top's coverage is 100% of lines and 99.6% of branches, the partition's
 99.4% and 98.7%.
+
+Outline goals of the frozen build
+=================================
+
+Once the outline joined the locked limits as a goal on ``die_area_um2``, the
+frozen build's levels were run on that goal alone (``--only
+lock,placement,goals``, with the bench at the top for its rate goal); their
+whole runs come with the next ``make signoff``:
+
+::
+
+    drv_stripe  PASS  goals        1 of 1 items passed   die_area_um2=31717 (at most 31718)
+    drv_top     PASS  goals        2 of 2 items passed   die_area_um2=1.4703e+05 (at most 147031)
+
+The changed build met the same goals in its whole runs (``eco.rst``).
