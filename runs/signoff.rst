@@ -232,7 +232,10 @@ whole runs come with the next ``make signoff``:
 
 ::
 
-    drv_stripe  PASS  goals        1 of 1 items passed   die_area_um2=31717 (at most 31718)
-    drv_top     PASS  goals        2 of 2 items passed   die_area_um2=1.4703e+05 (at most 147031)
+    drv_stripe  PASS  goals        1 of 1 items passed
+                  die_area_um2 31717 (at most 31718)
+    drv_top     PASS  goals        2 of 2 items passed
+                  bench_rate_permille 998 (at least 980)
+                  die_area_um2 1.4703e+05 (at most 1.4703e+05)
 
 The changed build met the same goals in its whole runs (``eco.rst``).
