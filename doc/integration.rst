@@ -517,7 +517,7 @@ top, the command's IR check                5.9% and 5.7% against 2%, from a one-
                                            partition; ``make grid-drop`` stands in and passes
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
-changed build, whole ``make signoff``      not run from a clean checkout; its figures come from
-                                           separate runs
+both builds in one ``make signoff``       not yet run from one clean checkout; the figures come
+                                           from the separate runs named above
 clock insertion at TT                      not measured
 =========================================  ========================================================
