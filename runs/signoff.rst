@@ -239,3 +239,19 @@ whole runs come with the next ``make signoff``:
                   die_area_um2 1.4703e+05 (at most 1.4703e+05)
 
 The changed build met the same goals in its whole runs (``eco.rst``).
+
+The frozen partition's whole run followed, on the same layout, the window run
+and the locked outline goal included (commit ``796b9db``), in 41 minutes:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1092 s
+    PASS  drc          3 of 3 items passed, 1480 s
+    PASS  ir           2 of 2 items passed, 2312 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS drv_stripe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones: setup +30.2 ps, hold +6.3 ps, power
+145.9 mW. The frozen top's whole run was not repeated this time.
+
