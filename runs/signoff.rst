@@ -240,8 +240,8 @@ whole runs come with the next ``make signoff``:
 
 The changed build met the same goals in its whole runs (``eco.rst``).
 
-The frozen partition's whole run followed, on the same layout, the window run
-and the locked outline goal included (commit ``796b9db``), in 41 minutes:
+The frozen partition's whole run followed, on the same layout, with the
+locked outline goal (commit ``796b9db``), in 41 minutes:
 
 ::
 
