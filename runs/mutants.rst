@@ -158,11 +158,12 @@ runs allowed. The partition's unit bench gained the case ``window_wait``
 cycles with the references ready and the test window empty and fails if
 there are none. A hold one cycle shorter or longer fails that count. The
 unit bench's hold is now set by a nonblocking assignment: with a blocking one
-the packer took it at different cycles in Poppy and Verilator.
+the packer took it at different cycles in the four-state simulator and in
+Verilator.
 
 On a scratch copy of the RTL with ``ready`` held at 1 in stripe 1's test
-window alone, the window run fails in Verilator and in Poppy, and passes on
-the real RTL in both:
+window alone, the window run fails in Verilator and in the four-state
+simulator, and passes on the real RTL in both:
 
 ::
 
@@ -170,7 +171,7 @@ the real RTL in both:
     BENCH FAIL: 1 errors
 
 The unit case fails on the same copy at the lanes' input and at the output
-(Poppy):
+(four-state simulator):
 
 ::
 
