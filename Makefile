@@ -255,11 +255,14 @@ ci:
 ECO_LEVELS := drv_stripe-eco drv_top-eco
 SIGNOFF_CHECKS := flat-timing vt-share check-floorplan scan-shift four-state round-trip grid-drop
 
+# make signoff RECORD=1 also renews runs/signoff.csv from the whole runs
+SIGNOFF_RECORD := $(if $(RECORD),--record)
+
 # $(call signoff_parts,LEVELS,CHECKS): each level's sign-off run and each
 # check, collecting what failed in the shell variable failed
 define signoff_parts
 	for level in $(1); do \
-	  $(SIGNOFF) run signoff/$$level.toml || failed="$$failed $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) || failed="$$failed $$level"; \
 	done; \
 	for check in $(2); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
