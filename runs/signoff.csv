@@ -22,19 +22,19 @@ drv_stripe-eco,bench_floor_rows_one,12
 drv_stripe-eco,bench_floor_rows_two,3
 drv_stripe-eco,bench_floor_weak_pixels,61440
 drv_stripe-eco,bench_rate_permille,998
-drv_stripe-eco,cell_area_um2,13528
+drv_stripe-eco,cell_area_um2,13534.5
 drv_stripe-eco,core_area_um2,31313.4
 drv_stripe-eco,die_area_um2,31717
 drv_stripe-eco,excepted_endpoints,604
 drv_stripe-eco,exceptions,13
-drv_stripe-eco,hold_slack_ns,0.006789
+drv_stripe-eco,hold_slack_ns,0.004417
 drv_stripe-eco,max_delays_ns,0.7407
 drv_stripe-eco,period_ns,0.7407
-drv_stripe-eco,power_mw,146.064
-drv_stripe-eco,setup_slack_ns,0.02914
+drv_stripe-eco,power_mw,146.07
+drv_stripe-eco,setup_slack_ns,0.030221
 drv_stripe-eco,synth_cells,78278
-drv_stripe-eco,timed_endpoints,69288
-drv_stripe-eco,wire_length_um,583121
+drv_stripe-eco,timed_endpoints,69420
+drv_stripe-eco,wire_length_um,583744
 drv_top,bench_cycles,33320
 drv_top,bench_rate_permille,998
 drv_top,cell_area_um2,5519.52
@@ -66,8 +66,8 @@ drv_top-eco,exceptions,13
 drv_top-eco,hold_slack_ns,0.008009
 drv_top-eco,max_delays_ns,0.7407
 drv_top-eco,period_ns,0.7407
-drv_top-eco,power_mw,616.375
-drv_top-eco,setup_slack_ns,0.019095
+drv_top-eco,power_mw,616.4
+drv_top-eco,setup_slack_ns,0.019017
 drv_top-eco,synth_cells,29404
 drv_top-eco,timed_endpoints,31854
 drv_top-eco,wire_length_um,360005
