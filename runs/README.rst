@@ -220,6 +220,16 @@ sign-off command's. DRC is the router's count of violations left.
      - 0
      - top unchanged; control mutants 13 of 20
 
+   * - release run, ``make signoff`` of both builds from a clean checkout (``release.rst``)
+     - all four
+     - sign-off: both partitions PASS, both tops OPEN on the listed mutants and IR items only; own checks and hand-off pass
+     - +30.2 / +19.5 / +30.2 / +19.0
+     - 0
+     - +6.3 / +8.0 / +4.4 / +8.0
+     - none
+     - 0
+     - 31,717 and 147,031 um2 outlines
+
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared
 with.

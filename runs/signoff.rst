@@ -255,3 +255,44 @@ locked outline goal (commit ``796b9db``), in 41 minutes:
 Its figures equal the recorded ones: setup +30.2 ps, hold +6.3 ps, power
 145.9 mW. The frozen top's whole run was not repeated this time.
 
+
+Release run, both builds from a clean checkout
+==============================================
+
+``make signoff RECORD=1`` ran in a fresh clone of commit ``70ca47c`` beside
+the project's usual folder, so ``lock`` was compared at every level. It
+rebuilt both builds from synthesis and ran every level whole, in 14,077 s.
+Each level's last checks and verdict::
+
+    drv_stripe
+    PASS  mutants      2 of 2 items passed, 972 s
+    PASS  drc          3 of 3 items passed, 1582 s
+    PASS  ir           2 of 2 items passed, 2616 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS drv_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    drv_top
+    OPEN  mutants      1 of 2 items passed, 1425 s
+    OPEN  ir           0 of 2 items passed, 1522 s
+    PASS  lvs          7 of 7 items passed, 1915 s
+    PASS  drc          3 of 3 items passed, 3667 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN drv_top (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+    drv_stripe-eco
+    PASS  frozen       7 of 7 items passed, 708 s
+    PASS  drc          3 of 3 items passed, 1765 s
+    PASS  ir           2 of 2 items passed, 2339 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS drv_stripe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+    drv_top-eco
+    OPEN  mutants      1 of 2 items passed, 1267 s
+    OPEN  ir           0 of 2 items passed, 1331 s
+    PASS  lvs          7 of 7 items passed, 1850 s
+    PASS  drc          3 of 3 items passed, 3808 s
+    SIGNOFF OPEN drv_top-eco (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The open items are exactly the rows of ``pending``. Every figure equals the
+earlier runs of the same layouts, and the project's checks and the hand-off
+passed (``release.rst``).

@@ -1,0 +1,120 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 rests on one ``make signoff RECORD=1`` in a fresh clone of commit
+``70ca47c``, placed beside the project's usual folder so that the command
+found the locked limits and compared them (``lock`` passed at every level).
+Its build folder started empty, so the run rebuilt both levels from
+synthesis to GDS, patched and synthesized the arbitration change and ran its
+layout ECO, then ran the sign-off command whole on ``drv_stripe``,
+``drv_top``, ``drv_stripe-eco`` and ``drv_top-eco`` with the project's own
+checks after each build, and ended with ``make handoff``. It started at 17:41
+UTC on an otherwise idle machine and ended after 14,077 s (3 hours 55
+minutes) with ``signoff: every part passed``.
+
+Verdicts
+========
+
+The last line of each level, and of the run::
+
+    SIGNOFF PASS drv_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+    grid-drop: PASS: top grid VDD 0.966%, VSS 1.210% against 2.0%; with the partition's 0.272% against 3.0% in all
+    SIGNOFF PASS drv_stripe-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top-eco (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+    grid-drop: PASS: top grid VDD 0.967%, VSS 1.211% against 2.0%; with the partition's 0.333% against 3.0% in all
+    eco-signoff: every part passed
+    check_views: drv_stripe: 581 signal and 2 supply pins and the 245.754 x 129.06 um outline agree in the LEF, 3 Liberty files, the netlist and the DEF
+    check_views: drv_top: 488 signal and 2 supply pins and the 542.268 x 271.14 um outline agree in the LEF, 3 Liberty files, the netlist and the DEF
+    signoff: every part passed
+    make signoff exit 0 after 14077 s
+
+``record`` is not applicable in every level because ``RECORD=1`` passes
+``--record``, which writes the figures to ``signoff.csv`` instead of
+comparing them. The frozen levels' figures came out equal to the committed
+file, so only the changed levels' rows moved: the changed partition's rows
+had been recorded before its scan stitch, and now hold the stitched layout's
+figures (setup +30.2 ps, hold +4.4 ps, cell area 13,534.5 um2).
+
+The open items are the rows of ``signoff/pending``, and each still fails as
+its row says::
+
+    drv_top      OPEN  mutants      1 of 2 items passed, 1425 s
+                         fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    drv_top      OPEN  ir           0 of 2 items passed, 1522 s
+                         fail drop/VDD: 5.9043 % (at most 2), 41.3 mV at u_stripe0 (123.453, 65.196)
+                         fail drop/VSS: 5.7291 % (at most 2), 40.1 mV at u_stripe2 (418.815, 206.124)
+    drv_top-eco  OPEN  mutants      1 of 2 items passed, 1267 s
+                         fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    drv_top-eco  OPEN  ir           0 of 2 items passed, 1331 s
+                         fail drop/VDD: 5.9111 % (at most 2), 41.4 mV at u_stripe0 (123.453, 65.196)
+                         fail drop/VSS: 5.7357 % (at most 2), 40.1 mV at u_stripe2 (418.815, 206.124)
+
+The control figure counts the directed window run, an extra bench of the
+top's configuration. By the design's own bench, which binds at a release, it
+is 12 of 20.
+
+Project checks
+==============
+
+============================  ================================  ================================
+check                         frozen build                      arbitration change
+============================  ================================  ================================
+flat timing, SS setup         +11.1 ps (func)                   +10.6 ps (func)
+flat timing, FF hold          +2.3 ps (func)                    +2.4 ps (func)
+clock insertion, SS           417.1 ps at most                  417.1 ps at most
+clock skew, SS                46.4 ps in each partition,        45.9 ps in each partition,
+                              52.2 ps across the block          51.7 ps across the block
+SLVT share                    20.9% partition, 13.3% top        21.0% partition, 13.3% top
+floorplan and scan check      0 failed                          0 failed
+scan shift                    4 and 18 chains pass              4 and 18 chains pass
+four-state, RTL and netlist   7 control outputs known           7 control outputs known
+round trip                    31 cycles (limit 40)              31 cycles (limit 40)
+top grid drop                 0.966% VDD, 1.210% VSS;           0.967% VDD, 1.211% VSS;
+                              1.482% with the partition's       1.544% with the partition's
+============================  ================================  ================================
+
+Hand-off
+========
+
+``make handoff`` wrote 18 views for each build into ``build/handoff/frozen/``
+and ``build/handoff/eco/``: for ``drv_top`` and ``drv_stripe`` the GDS, the
+LEF abstract, Liberty at SS, TT and FF, the netlist, the SPEF and the SDC of
+each mode. Every SDC read back without the command's helper gave the same
+figures as its source (for example ``drv_top.func.sdc: 983 figures as from its
+source``), and the views check passed for both levels of both builds, as
+the verdict lines above show.
+
+Compared with the README
+========================
+
+Every sign-off figure that the README gives for this run was read again from
+its report and matches, as does every figure of the project's checks above:
+
+===============================  ===================  ===================
+figure                           frozen build         arbitration change
+===============================  ===================  ===================
+partition setup at SS            +30.2 ps             +30.2 ps
+partition hold at FF             +6.3 ps              +4.4 ps
+partition clock slew at TT       46.3 ps              51.8 ps
+partition IR drop, VDD and VSS   0.27%, 0.23%         0.33%, 0.24%
+partition power, workload at TT  145.9 mW             146.1 mW
+partition mutants, all, control  28 and 19 of 30, 20  28 and 19 of 30, 20
+partition coverage, lines        99.4%                99.6%
+top setup at SS                  +19.5 ps             +19.0 ps
+top hold at FF                   +8.0 ps              +8.0 ps
+top clock slew at TT             35.9 ps              35.9 ps
+top power, workload at TT        615.7 mW             616.4 mW
+top mutants, all, control        26 and 13 of 30, 20  26 and 13 of 30, 20
+top coverage, lines, branches    100%, 99.6%          100%, 99.6%
+outline goal, partition and top  31,717 and 147,031   31,717 and 147,031
+cells added by the change        n/a                  453 (goal 1,000)
+===============================  ===================  ===================
+
+The frozen build's figures equal those of the earlier whole runs
+(``signoff.rst``), and the changed build's those of its runs with the scan
+chains (``eco.rst``). The README's figures named these earlier runs before
+this one and needed no figure changed. Only the counts of passed checks
+moved: each level counts one check fewer than in its earlier runs, because
+``record`` wrote its figures here instead of comparing them.
