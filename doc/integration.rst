@@ -25,7 +25,9 @@ the frozen build are those of the run record "Sign-off runs, both levels"
 (section "After the gap test"), and those of the changed build come from the
 run record "Arbitration change, ECO on the partition" (sections "Whole
 sign-off of the changed partition with its chains" and "Whole sign-off of the
-changed top").
+changed top"). The release run (run record "Release 1.0"), one ``make
+signoff`` of both builds from a clean checkout of commit ``70ca47c``, gave the
+same figures again.
 
 Outline and orientation
 =======================
@@ -517,7 +519,5 @@ top, the command's IR check                5.9% and 5.7% against 2%, from a one-
                                            partition; ``make grid-drop`` stands in and passes
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
-both builds in one ``make signoff``       not yet run from one clean checkout; the figures come
-                                           from the separate runs named above
 clock insertion at TT                      not measured
 =========================================  ========================================================
