@@ -139,10 +139,11 @@ $(BUILD)/%/equiv.done: $(BUILD)/%/equiv.hash
 
 equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.done)
 
-# Flat timing across both levels at the slow and fast corners in both modes,
-# with the clock figures from the same runs, and the SLVT share per level
+# Flat timing across both levels at the slow, typical and fast corners in
+# both modes, with the clock figures from the same runs, and the SLVT share
+# per level
 FLAT_REPORTS := $(BUILD)/flat
-FLAT_SESSIONS := SS_func SS_shift FF_func FF_shift
+FLAT_SESSIONS := SS_func SS_shift TT_func TT_shift FF_func FF_shift
 
 # $(call flat_timing,PARTITION_FOLDER,REPORTS)
 define flat_timing

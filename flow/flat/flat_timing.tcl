@@ -13,8 +13,8 @@ foreach file [list $top_netlist $stripe_netlist $top_spef $stripe_spef $sdc] {
     error "flat timing: $file is missing"
   }
 }
-if {$corner ni {SS FF}} {
-  error "flat timing: FLAT_CORNER must be SS or FF, not $corner"
+if {$corner ni {SS TT FF}} {
+  error "flat timing: FLAT_CORNER must be SS, TT or FF, not $corner"
 }
 if {$mode ni {func shift}} {
   error "flat timing: SDC_MODE must be func or shift, not $mode"
