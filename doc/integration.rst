@@ -166,34 +166,28 @@ clock         corner  least (ps)    most (ps)  skew, block  skew, one
                                                (ps)         partition (ps)
 ============  ======  ============  =========  ===========  ==============
 ``clk``       SS      364.9         417.1      52.2         46.4
-``clk``       TT      not measured
+``clk``       TT      270.9         317.6      46.7         40.7
 ``clk``       FF      219.0         262.5      43.5         37.4
 ``ring_clk``  SS      189.7         205.1      15.3         2.6
-``ring_clk``  TT      not measured
+``ring_clk``  TT      144.0         155.1      11.1         2.1
 ``ring_clk``  FF      118.6         127.3      8.7          1.9
 ============  ======  ============  =========  ===========  ==============
 
 For hold the early arrivals matter. With the 5% early derate the earliest
-``clk`` sink sees the edge 313.2 ps after the pin at SS and 190.4 ps at FF
-(same runs). The mean late arrival over the whole block is 384.0 ps at SS and
-238.9 ps at FF.
+``clk`` sink sees the edge 313.2 ps after the pin at SS, 234.7 ps at TT and
+190.4 ps at FF (same runs). The mean late arrival over the whole block is
+384.0 ps at SS, 290.6 ps at TT and 238.9 ps at FF.
 
-TT was not measured from the block pin to the partitions' flip-flops. The
-flat timing script takes SS and FF only and stops on any other corner, and no
-other run times both levels together. The sign-off runs time each level alone
-at TT. There the top's own 6,830 ``clk`` flip-flops see 283.9 to 297.1 ps from
-the ``clk`` pin (sign-off run of ``drv_top-eco``, whose top layout is the
-frozen build's), and a partition's 16,475 ``clk`` flip-flops see 165.3 to 201.5
-ps from the partition's own clock pin (sign-off run of ``drv_stripe``). These
-two ranges cannot be added, since neither run gives the top's delay to the
-partitions' clock pins, and the sign-off's figures read about 22 ps below the
-flat run's for the same flip-flops at SS.
+The TT rows come from the flat timing run's typical sessions, added after
+the release run and run on its routed databases (commit ``0951a8e``). Setup
+and hold at TT are met there too (+116.3 ps and +2.1 ps in the functional
+mode).
 
 In the changed build, with its new registers on the scan chains, the flat
 run (``make eco-flat-timing``, reports in ``build/eco/flat/``) gave ``clk``
-365.4 to 417.1 ps at SS and 219.3 to 262.4 ps at FF, with 51.7 and 43.1 ps of
-skew across the block, and ``ring_clk`` 190.9 to 205.1 ps and 119.3 to 128.4
-ps.
+365.4 to 417.1 ps at SS, 271.3 to 317.5 ps at TT and 219.3 to 262.4 ps at
+FF, with 51.7, 46.2 and 43.1 ps of skew across the block, and ``ring_clk``
+190.9 to 205.1 ps, 144.9 to 155.1 ps and 119.3 to 128.4 ps.
 
 The constraints assume that a BUFx4_ASAP7_75t_R drives each clock pin.
 
@@ -519,5 +513,4 @@ top, the command's IR check                5.9% and 5.7% against 2%, from a one-
                                            partition; ``make grid-drop`` stands in and passes
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
-clock insertion at TT                      not measured
 =========================================  ========================================================

@@ -75,6 +75,13 @@ top grid drop                 0.966% VDD, 1.210% VSS;           0.967% VDD, 1.21
                               1.482% with the partition's       1.544% with the partition's
 ============================  ================================  ================================
 
+After the run, the flat timing check took the typical corner too (commit
+``0951a8e``), and its TT sessions ran on the release run's databases: setup
++116.3 ps and hold +2.1 ps in the functional mode, ``clk`` insertion 270.9 to
+317.6 ps with 46.7 ps of skew across the block in the frozen build, and 271.3
+to 317.5 ps with 46.2 ps in the changed one. These are the only figures here
+that are not from the release run itself.
+
 Hand-off
 ========
 
