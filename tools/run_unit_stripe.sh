@@ -1,12 +1,21 @@
 #!/bin/sh
 # Unit bench of drv_stripe: each case in Poppy (four-state) and in Verilator,
 # and two cases in Poppy with LANES = 1 and 3 from a copy of the package.
-# Usage: tools/run_unit_stripe.sh [poppy|verilator|lanes|both]
+# Usage: tools/run_unit_stripe.sh [poppy|verilator|lanes|both] [SOURCE_ROOT OUT [NAME:PLUSARGS ...]]
+# A source root other than the repository (a patched copy) gives the RTL and
+# the bench, OUT the folder of its logs, and each NAME:PLUSARGS one more case.
 cd "$(dirname "$0")/.." || exit 2
 mode=${1:-both}
-out=build/unit_stripe
+root=${2:-.}
+out=${3:-build/unit_stripe}
 mkdir -p "$out"
 files=tests/unit/stripe/files.f
+prefix=
+if [ "$root" != . ]; then
+  prefix=$root/
+  sed "s#^#$prefix#" "$root/$files" > "$out/files.f"
+  files=$out/files.f
+fi
 
 cases="
 full_rate:+seed=2 +stripe=1 +rows=8
@@ -20,6 +29,13 @@ mixed:+seed=9 +stripe=3 +rows=6 +gap=10 +stall=20 +hold=1500
 input_pauses:+seed=10 +stripe=1 +rows=4 +pause=3000
 window_wait:+seed=12 +stripe=1 +rows=3 +wait_row=1 +wait_hold=2875 +wait_pause=1
 "
+if [ $# -gt 3 ]; then
+  shift 3
+  for extra in "$@"; do
+    cases="$cases$extra
+"
+  done
+fi
 
 passed=0
 failed=0
@@ -55,8 +71,8 @@ run_cases() {
 
 if [ "$mode" = lanes ] || [ "$mode" = both ]; then
   for lanes in 1 3; do
-    sed -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $lanes;/" rtl/drv_pkg.sv > "$out/drv_pkg_lanes$lanes.sv"
-    sed "s#^rtl/drv_pkg.sv#$out/drv_pkg_lanes$lanes.sv#" $files > "$out/files_lanes$lanes.f"
+    sed -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $lanes;/" "${prefix}rtl/drv_pkg.sv" > "$out/drv_pkg_lanes$lanes.sv"
+    sed "s#^${prefix}rtl/drv_pkg.sv#$out/drv_pkg_lanes$lanes.sv#" $files > "$out/files_lanes$lanes.f"
     log=$out/poppy_lanes$lanes.log
     poppy sim -f "$out/files_lanes$lanes.f" --top tb_stripe --seed 11 +seed=11 +stripe=0 +rows=4 +swath=2 +stall=20 > "$log" 2>&1
     check "poppy:lanes$lanes" "$log"
