@@ -13,38 +13,48 @@ VIEW_CORNERS := ss tt ff
 
 PNR_SETTINGS := flow/common/settings.tcl flow/common/floorplan.tcl
 
-# One stage: design, netlist, SDC, log name, script, further environment
+# A level's build is named by its folder under build/, which ends in the
+# design's name: drv_stripe for release 1.0, spare/drv_stripe for the spare
+# base. Each build has its netlist, SDC and partition views in
+# NETLIST_build, SDC_build and VIEWS_build.
+
+# One stage: build, netlist, SDC, log name, script, further environment
 define pnr_stage
 	@mkdir -p build/$(1)/logs
-	$(6) DESIGN=$(1) RESULTS=build/$(1) NETLIST=$(2) SDC=$(3) STRIPE_VIEWS=$(STRIPE_VIEWS) \
+	$(6) DESIGN=$(notdir $(1)) RESULTS=build/$(1) NETLIST=$(2) SDC=$(3) STRIPE_VIEWS=$(VIEWS_$(1)) \
 	  $(PNR_RUN) $(5) > build/$(1)/logs/$(4).log 2>&1 || { tail -20 build/$(1)/logs/$(4).log; exit 1; }
 endef
 
-# Stamp and database of one stage: design, folder, stage, previous stage,
-# script, further inputs
+# Stamp and database of one stage: build, folder, stage, previous stage,
+# script, further inputs, further environment
 define stage_rule
 build/$(1)/$(3).hash: $(if $(4),build/$(1)/$(4).odb) $(6) FORCE
-	@$$(STAMP) $$@ --text "$$(PNR_RUN)" $(5) $$(PNR_SETTINGS) flow/$(2)/config.tcl $$(PNR_HOOKS) \
+	@$$(STAMP) $$@ --text "$$(PNR_RUN)$(if $(7), $(7))" $(5) $$(PNR_SETTINGS) flow/$(2)/config.tcl $$(PNR_HOOKS) \
 	  $$(SDC_$(1)) $(if $(4),build/$(1)/$(4).hash) $(6)
 build/$(1)/$(3).odb: build/$(1)/$(3).hash
-	$$(call pnr_stage,$(1),$$(NETLIST_$(1)),$$(SDC_$(1)),$(3),$(firstword $(5)))
+	$$(call pnr_stage,$(1),$$(NETLIST_$(1)),$$(SDC_$(1)),$(3),$(firstword $(5)),$(7))
 endef
 
 NETLIST_drv_stripe = $(STRIPE_NETLIST)
 NETLIST_drv_top = $(TOP_NETLIST)
-STRIPE_VIEW_FILES := $(STRIPE_VIEWS)/drv_stripe.lef $(foreach corner,$(VIEW_CORNERS),$(STRIPE_VIEWS)/drv_stripe_$(corner).lib)
+VIEWS_drv_stripe = $(STRIPE_VIEWS)
+VIEWS_drv_top = $(STRIPE_VIEWS)
+view_files = $(1)/drv_stripe.lef $(foreach corner,$(VIEW_CORNERS),$(1)/drv_stripe_$(corner).lib)
+STRIPE_VIEW_FILES := $(call view_files,$(STRIPE_VIEWS))
 
-# Stages of one level: design, folder under flow/, inputs of the floorplan
+# Stages of one level: build, folder under flow/, inputs of the floorplan,
+# floorplan script, pin script, global placement scripts, environment of
+# the floorplan and pin stages, clock tree scripts
 define pnr_level
-$(call stage_rule,$(1),$(2),1_floorplan,,flow/$(2)/floorplan.tcl flow/common/scan.tcl,$$(NETLIST_$(1)) $(3))
+$(call stage_rule,$(1),$(2),1_floorplan,,$(4) flow/common/scan.tcl,$$(NETLIST_$(1)) $(3),$(7))
 $(call stage_rule,$(1),$(2),2_macros,1_floorplan,flow/$(2)/macros.tcl)
-$(call stage_rule,$(1),$(2),3_pins,2_macros,flow/$(2)/pins.tcl)
+$(call stage_rule,$(1),$(2),3_pins,2_macros,$(5),,$(7))
 $(call stage_rule,$(1),$(2),4_taps,3_pins,flow/common/taps.tcl)
 $(call stage_rule,$(1),$(2),5_pdn,4_taps,flow/$(2)/pdn.tcl flow/common/grid.tcl)
 $(call stage_rule,$(1),$(2),6_scan,5_pdn,flow/common/scan_swap.tcl flow/common/scan.tcl)
-$(call stage_rule,$(1),$(2),7_global_place,6_scan,flow/common/global_place.tcl flow/common/scan.tcl flow/common/port_registers.tcl)
+$(call stage_rule,$(1),$(2),7_global_place,6_scan,$(6) flow/common/scan.tcl flow/common/port_registers.tcl)
 $(call stage_rule,$(1),$(2),8_detail_place,7_global_place,flow/common/detail_place.tcl)
-$(call stage_rule,$(1),$(2),9_cts,8_detail_place,flow/common/cts.tcl)
+$(call stage_rule,$(1),$(2),9_cts,8_detail_place,$(8))
 $(call stage_rule,$(1),$(2),10_global_route,9_cts,flow/common/global_route.tcl)
 $(call stage_rule,$(1),$(2),11_detail_route,10_global_route,flow/common/detail_route.tcl)
 $(call stage_rule,$(1),$(2),12_final,11_detail_route,flow/common/final.tcl)
@@ -54,18 +64,21 @@ build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.g
 	@test -s $$@ || { echo "$$@ was not written by the final stage"; exit 1; }
 endef
 
-$(eval $(call pnr_level,drv_stripe,stripe,))
-$(eval $(call pnr_level,drv_top,top,$(STRIPE_VIEW_FILES) build/drv_stripe/final.gds))
+$(eval $(call pnr_level,drv_stripe,stripe,,flow/stripe/floorplan.tcl,flow/stripe/pins.tcl,flow/common/global_place.tcl,,flow/common/cts.tcl))
+$(eval $(call pnr_level,drv_top,top,$(STRIPE_VIEW_FILES) build/drv_stripe/final.gds,flow/top/floorplan.tcl,flow/top/pins.tcl,flow/common/global_place.tcl,,flow/common/cts.tcl))
 
-# Partition views for the top from the routed partition: the abstract, and
+# Partition views for the top from a routed partition: the abstract, and
 # one Liberty file per corner, each written in a session of its own
-build/drv_stripe/views.hash: build/drv_stripe/12_final.odb FORCE
-	@$(STAMP) $@ --text "$(PNR_RUN)" flow/stripe/abstract.tcl flow/stripe/timing_model.tcl \
-	  $(PNR_SETTINGS) $(STRIPE_SDC) build/drv_stripe/12_final.hash
-$(STRIPE_VIEWS)/drv_stripe.lef: build/drv_stripe/views.hash
-	$(call pnr_stage,drv_stripe,$(STRIPE_NETLIST),$(STRIPE_SDC),abstract_lef,flow/stripe/abstract.tcl)
-$(STRIPE_VIEWS)/drv_stripe_%.lib: build/drv_stripe/views.hash
-	$(call pnr_stage,drv_stripe,$(STRIPE_NETLIST),$(STRIPE_SDC),timing_model_$*,flow/stripe/timing_model.tcl,CORNER=$*)
+define stripe_views
+build/$(1)/views.hash: build/$(1)/12_final.odb FORCE
+	@$$(STAMP) $$@ --text "$$(PNR_RUN)" flow/stripe/abstract.tcl flow/stripe/timing_model.tcl \
+	  $$(PNR_SETTINGS) $$(SDC_$(1)) build/$(1)/12_final.hash
+$$(VIEWS_$(1))/drv_stripe.lef: build/$(1)/views.hash
+	$$(call pnr_stage,$(1),$$(NETLIST_$(1)),$$(SDC_$(1)),abstract_lef,flow/stripe/abstract.tcl)
+$$(VIEWS_$(1))/drv_stripe_%.lib: build/$(1)/views.hash
+	$$(call pnr_stage,$(1),$$(NETLIST_$(1)),$$(SDC_$(1)),timing_model_$$*,flow/stripe/timing_model.tcl,CORNER=$$*)
+endef
+$(eval $(call stripe_views,drv_stripe))
 
 # Pictures of the final layouts. They are generated by scripts/layout_picture.py
 # from the DEFs, so a change goes into the script, never into the PNG files.
