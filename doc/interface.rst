@@ -45,6 +45,20 @@ until the transfer. The join needs all four input streams: a test beat and the
 three reference beats of the same columns are used together, whatever cycles
 they arrive in. ``det_valid`` follows the same rules as a source.
 
+Each detector slot holds one output pixel, {difference, reference}, where the
+reference is unsigned and the difference is a two's complement byte. Its range
+depends on the build, and the partition's ``res_data`` carries the same bytes:
+
+==================  ==============  ==========================================
+build               difference      a test difference of -128 or less gives
+==================  ==============  ==========================================
+frozen              -128 to +127    -128 (0x80)
+arbitration change  -128 to +127    -128 (0x80)
+metal               -127 to +127    -127 (0x81)
+==================  ==============  ==========================================
+
+The metal build therefore never sends a difference byte of 0x80.
+
 Scan chains: ``scan_in[1:0]`` and ``scan_out[1:0]`` are the top's own chains
 (clk domain, then ring domain); chains 2 + 4S to 5 + 4S belong to partition S
 (three clk-domain chains, then one ring-domain chain). In the RTL each chain's

@@ -253,7 +253,8 @@ Vote
 
 ``drv_median_vote`` takes the test pixel t and the three resampled references:
 m = median(v0, v1, v2), and d = t - m clipped to -128 to +127 (two's
-complement byte). The output pixel is {d, m}.
+complement byte). The output pixel is {d, m}. The metal build clips to -127
+instead of -128 (below).
 
 Vote with a floor (arbitration change)
 --------------------------------------
@@ -291,6 +292,28 @@ the ring, the peaks, the shifts and the timing of every port are unchanged.
 For example, with F = 4,000 and heights (9,120, 3,650, 7,400) reference 1 is
 weak, and pixels with v = (100, 140, 104) vote m = (100 + 104) >> 1 = 102,
 where the frozen build takes the median 104.
+
+Symmetric clip (metal build)
+----------------------------
+
+Release 1.1 adds a third build, the metal build. It is the arbitration change
+with one more change of function, made in metal alone by rewiring spare cells
+on the spare base (the changed partition laid out again from synthesis with
+spare cells). The metal build clips d = t - m to -127 to +127, where the frozen
+build and the arbitration change clip it to -128 to +127. A difference of -127
+or below therefore gives -127 (0x81), and -128 (0x80) never leaves the block.
+
+The vote's output register still holds -128. The lane maps it to -127 on its
+way to the result FIFO, by setting bit 0 of the difference byte (bit 8 of the
+output pixel) where the byte is 0x80, so the FIFO and every port downstream
+see only the new range. We put the change after the register because the
+path into it has about 100 ps of slack at the slow corner, too little for
+the three gate levels of the fix, and the path from it to the FIFO has over
+200 ps. Nothing else changes. The voted reference, the
+heights, the shifts, the ports and the cycle of every beat are those of the
+arbitration change, and a pixel differs from that build's only where the
+arbitration change gives d = -128. For example, t = 16 and m = 146 give
+d = -127 in the metal build and -128 in the other two.
 
 Result FIFO
 -----------
@@ -536,6 +559,7 @@ solver        sign floor(abs(num) / den), saturated     8 bits signed
 TR            (top (64 - fy) + bottom fy + 2048) >> 12  8 bits
 vote          clip(t - median, -128, 127)               8 bits signed
 TV            (v_a + v_b) >> 1 (arbitration change)     8 bits
+vote (metal)  clip(t - m, -127, 127)                    8 bits signed, never -128
 ============  ========================================  ============================
 
 Size, floorplan and clocking
