@@ -133,8 +133,8 @@ $(BUILD)/%/equiv.done: $(BUILD)/%/equiv.hash
 	EQUIV_FILES="$(RTL_$*)" EQUIV_LIBS="$(EQUIV_CELL_LIBS) $(SRAM_LIB)" EQUIV_BOXES="$(BLACKBOX_$*)" \
 	EQUIV_CLOCKS="clk ring_clk" EQUIV_CONSTANTS="scan_en=0" EQUIV_REMOVE="scan_out" \
 	EQUIV_RESETS="rst_n=0 ring_rst_n=0" EQUIV_RESET_CYCLES=4 \
-	EQUIV_STAGES=$(BUILD)/$*/synth_stages \
-	  $(EQUIV_RUN) $* $(call last_netlist,$*) $(BUILD)/$*/equiv
+	EQUIV_STAGES=$(or $(STAGES_$*),$(BUILD)/$*/synth_stages) \
+	  $(EQUIV_RUN) $(notdir $*) $(call last_netlist,$*) $(BUILD)/$*/equiv
 	touch $@
 
 equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.done)
@@ -145,13 +145,13 @@ equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.done)
 FLAT_REPORTS := $(BUILD)/flat
 FLAT_SESSIONS := SS_func SS_shift TT_func TT_shift FF_func FF_shift
 
-# $(call flat_timing,PARTITION_FOLDER,REPORTS)
+# $(call flat_timing,PARTITION_FOLDER,REPORTS[,TOP_FOLDER])
 define flat_timing
 	@failed=0; \
 	for session in $(FLAT_SESSIONS); do \
 	  out=$(2)/$$session; rm -rf $$out; mkdir -p $$out; \
-	  FLAT_TOP_NETLIST=$(BUILD)/drv_top/final.v FLAT_STRIPE_NETLIST=$(1)/final.v \
-	  FLAT_TOP_SPEF=$(BUILD)/drv_top/final.spef FLAT_STRIPE_SPEF=$(1)/final.spef \
+	  FLAT_TOP_NETLIST=$(or $(3),$(BUILD)/drv_top)/final.v FLAT_STRIPE_NETLIST=$(1)/final.v \
+	  FLAT_TOP_SPEF=$(or $(3),$(BUILD)/drv_top)/final.spef FLAT_STRIPE_SPEF=$(1)/final.spef \
 	  FLAT_SDC=$(SDC_drv_top) FLAT_CORNER=$${session%_*} SDC_MODE=$${session#*_} FLAT_REPORTS=$$out \
 	    $(PNR_RUN) flow/flat/flat_timing.tcl > $$out/flat_timing.log 2>&1 || failed=1; \
 	  if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; else tail -n 5 $$out/flat_timing.log; fi; \
@@ -173,10 +173,10 @@ vt-share: layout
 # the power figures of both levels' sign-off runs.
 .PHONY: grid-drop eco-grid-drop
 GRID_DROP_SUPPLY := 0.7
-# $(call grid_drop,PARTITION_REPORT,TOP_POWER,REPORT)
+# $(call grid_drop,PARTITION_REPORT,TOP_POWER,REPORT[,TOP_FOLDER,PARTITION_VIEWS])
 grid_drop = mkdir -p $(dir $(3)) && \
-  $(PYTHON) scripts/grid_drop.py --def $(BUILD)/drv_top/final.def \
-  --lef $(STRIPE_VIEWS)/drv_stripe.lef --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
+  $(PYTHON) scripts/grid_drop.py --def $(or $(4),$(BUILD)/drv_top)/final.def \
+  --lef $(or $(5),$(STRIPE_VIEWS))/drv_stripe.lef --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
   --config signoff/drv_top.common.toml --top-limits signoff/drv_top.limits.toml \
   --partition-limits signoff/drv_stripe.limits.toml \
   --partition-report $(1) --top-power $(2) \
@@ -208,17 +208,26 @@ round-trip:
 	bash tools/run_round_trip.sh $(SIMCHECKS)/round_trip
 
 # CI: the benches with coverage, and the flow from synthesis through routing
-# with its checks, for the frozen build and the arbitration change, in three
-# lanes side by side once the change's sources are patched. The frozen top's
-# bench runs with mutants. The changed top's mutants are left to its whole
-# sign-off run, because each top's mutant check spends 14 minutes in two
-# proof processes of 10 to 11 GB, and two such checks side by side took the
-# machine to 46 of its 48 GB. Every step runs and prints its time, and the
-# count of passed and failed steps ends the log.
+# with its checks, for the frozen build, the arbitration change and release
+# 1.1 (the spare base and the metal-only change). The patched sources and
+# the changed partitions' netlists come first; then the benches run in two
+# lanes beside the flow. Once the frozen layouts stand, the frozen and
+# changed builds' checks run in one lane and release 1.1 in two more. The
+# frozen top's bench runs with mutants. The changed tops' mutants are left
+# to their whole sign-off runs, because each top's mutant check spends 14
+# minutes in two proof processes of 10 to 11 GB, and two such checks side by
+# side took the machine to 46 of its 48 GB. Every step runs and prints its
+# time, and the count of passed and failed steps ends the log.
+CI_SOURCE_STEPS := eco-src eco-synth metal-src metal-synth
 CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
-CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench
-CI_FLOW_STEPS := synth layout check-layout early check-floorplan equiv scan-shift four-state \
-  eco-synth eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv
+CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench metal-model-test metal-round-trip metal-unit-stripe \
+  metal-bench
+CI_LAYOUT_STEPS := synth layout
+CI_FLOW_STEPS := check-layout early check-floorplan equiv scan-shift four-state \
+  eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv
+CI_SPARE_STEPS := spare-check-layout spare-check-floorplan spare-equiv \
+  metal-layout metal-check-layout metal-masks metal-equiv
+CI_LANES := sources function eco-function layout flow spare-layout spare-early spare
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -236,11 +245,16 @@ ci:
 	  echo "$$passed $$failed$$failures" > $(BUILD)/ci/$$name.result; \
 	}; \
 	rm -f $(BUILD)/ci/*.result; \
-	lane sources eco-src; \
+	lane sources $(CI_SOURCE_STEPS); \
 	lane function $(CI_FUNCTION_STEPS) & lane eco-function $(CI_ECO_FUNCTION_STEPS) & \
-	lane flow $(CI_FLOW_STEPS) & wait; \
+	{ \
+	  lane layout $(CI_LAYOUT_STEPS); \
+	  lane flow $(CI_FLOW_STEPS) & \
+	  { lane spare-layout spare-layout; lane spare-early spare-early & lane spare $(CI_SPARE_STEPS) & wait; } & \
+	  wait; \
+	} & wait; \
 	passed=0; failed=0; failures=""; \
-	for name in sources function eco-function flow; do \
+	for name in $(CI_LANES); do \
 	  cat $(BUILD)/ci/$$name.log; \
 	  read lane_passed lane_failed lane_failures < $(BUILD)/ci/$$name.result; \
 	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
@@ -322,18 +336,23 @@ ECO_STRIPE_SDC := $(ECO_SRC)/$(SDC_drv_stripe)
 ECO_STRIPE_VIEWS := $(ECO)/drv_stripe/views
 
 .PHONY: eco-src eco-model-test eco-synth eco-layout eco-equiv eco-bench eco-signoff
-$(ECO)/src.hash: FORCE
-	@$(STAMP) $@ --text "$(ECO_CASES) $(ECO_RUNS)" $(ECO_PATCHES) scripts/eco_design.py \
-	  design.json designs/drv_stripe.json $(shell git ls-files $(ECO_COPIED))
+# A patched copy of the sources and the design descriptions that point at
+# it: folder, patches, cases to write, bench runs to add
+define patched_copy
+$(1)/src.hash: FORCE
+	@$$(STAMP) $$@ --text "$(3) $(4)" $(2) scripts/eco_design.py \
+	  design.json designs/drv_stripe.json $$(shell git ls-files $$(ECO_COPIED))
 
-$(ECO)/src.done: $(ECO)/src.hash
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	git ls-files -z $(ECO_COPIED) | tar --null -T - -cf - | tar -xf - -C $(ECO_SRC)
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
-	cd $(ECO_SRC) && $(PYTHON) model/make_cases.py $(ECO_CASES)
-	$(PYTHON) scripts/eco_design.py --source $(ECO_SRC) $(foreach run,$(ECO_RUNS),--run "$(run)") \
-	  design.json=$(ECO)/design.json designs/drv_stripe.json=$(ECO)/drv_stripe.json
-	touch $@
+$(1)/src.done: $(1)/src.hash
+	rm -rf $(1)/src && mkdir -p $(1)/src
+	git ls-files -z $$(ECO_COPIED) | tar --null -T - -cf - | tar -xf - -C $(1)/src
+	for patch in $(2); do patch -p1 -s -d $(1)/src < $$$$patch; done
+	cd $(1)/src && $$(PYTHON) model/make_cases.py $(3)
+	$$(PYTHON) scripts/eco_design.py --source $(1)/src $(foreach run,$(4),--run "$(run)") \
+	  design.json=$(1)/design.json designs/drv_stripe.json=$(1)/drv_stripe.json
+	touch $$@
+endef
+$(eval $(call patched_copy,$(ECO),$(ECO_PATCHES),$(ECO_CASES),$(ECO_RUNS)))
 
 eco-src: $(ECO)/src.done
 
@@ -420,6 +439,62 @@ eco-four-state: eco-layout
 
 eco-round-trip: $(ECO)/src.done
 	bash tools/run_round_trip.sh $(ECO)/simchecks/round_trip 40 $(ECO)/design.json
+
+# Symmetric clip: the metal build of release 1.1, the arbitration change plus
+# a clip of the difference to -127 to +127, made in metal alone with spare
+# cells on the spare base. Its patches follow the change's on another copy of
+# the sources. Every case is written again, because the frozen cases that
+# reach -128 (flat, stalls and workload) now expect -127, and the floor case
+# ends with a swath that drives t - m to -127 and below in every partition.
+METAL := $(BUILD)/metal
+METAL_SRC := $(METAL)/src
+METAL_PATCHES := $(ECO_PATCHES) eco/clip_rtl.patch eco/clip_tests.patch
+METAL_CASES :=
+METAL_RUNS := $(ECO_RUNS)
+METAL_RTL_drv_stripe = $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_drv_stripe))
+METAL_STRIPE_NETLIST := $(METAL)/drv_stripe/synth.v
+METAL_STRIPE_SDC := $(METAL_SRC)/$(SDC_drv_stripe)
+METAL_UNIT_CASE := clip_spot:+seed=13 +stripe=2 +rows=3 +clip_row=1
+
+.PHONY: metal-src metal-model-test metal-synth metal-bench metal-mutants metal-round-trip metal-unit-stripe
+$(eval $(call patched_copy,$(METAL),$(METAL_PATCHES),$(METAL_CASES),$(METAL_RUNS)))
+
+metal-src: $(METAL)/src.done
+
+metal-model-test: $(METAL)/src.done
+	cd $(METAL_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# the reference of the metal layout's equivalence check
+$(METAL)/drv_stripe/synth.hash: $(METAL)/src.done FORCE
+	@$(STAMP) $@ --text "$(SYNTH_RUN) $(CELL_LIBS) $(DONT_USE)" \
+	  $(METAL_RTL_drv_stripe) $(METAL_STRIPE_SDC) $(SRAM_LIB) $(TOOL_FILES)
+
+$(METAL)/drv_stripe/synth.v: $(METAL)/drv_stripe/synth.hash
+	$(call synthesize,drv_stripe,$(@D),$(METAL_RTL_drv_stripe),$(SRAM_LIB),,$(METAL_STRIPE_SDC))
+
+metal-synth: $(METAL_STRIPE_NETLIST)
+
+metal-bench: $(METAL)/src.done
+	$(SIGNOFF) run signoff/drv_stripe-metal.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_drv_stripe-metal
+	$(SIGNOFF) run signoff/drv_top-metal.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_drv_top-metal
+
+# One level after the other: a top's mutant check alone takes two proof
+# processes of 10 to 11 GB.
+metal-mutants: $(METAL)/src.done
+	$(SIGNOFF) run signoff/drv_stripe-metal.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants_drv_stripe-metal
+	$(SIGNOFF) run signoff/drv_top-metal.toml --only lock,design,mutants --out $(BUILD)/signoff/mutants_drv_top-metal
+
+metal-round-trip: $(METAL)/src.done
+	bash tools/run_round_trip.sh $(METAL)/simchecks/round_trip 40 $(METAL)/design.json
+
+# the partition's unit bench on the copy, with the clip case added
+metal-unit-stripe: $(METAL)/src.done
+	sh tools/run_unit_stripe.sh both $(METAL_SRC) $(BUILD)/unit_stripe_metal "$(METAL_UNIT_CASE)"
+
+# Release 1.1: the spare base, the metal-only change and their checks
+include flow/spare/spare.mk
+include flow/metal/metal.mk
+include flow/spare/release.mk
 
 include flow/handoff/handoff.mk
 

@@ -261,6 +261,7 @@ def main():
     parser.add_argument("--straps", nargs="*", default=[], help="layers of power straps to draw")
     parser.add_argument("--mark", type=float, default=2.0, help="side in um of the marks of pins and changed cells")
     parser.add_argument("--legend", action="store_true", help="list the colours beside the layout")
+    parser.add_argument("--spares", action="store_true", help="mark the spare cells, and apart those wired into the logic")
     args = parser.parse_args()
 
     layout = read_layout(args.def_file, args.lef)
@@ -339,6 +340,16 @@ def main():
         for name, point in placed.items():
             if name not in cells:
                 removed.insert(db.Box(point, point).enlarged(mark, mark))
+
+    # Spare cells, free and wired into the logic
+    if args.spares:
+        wired = {instance for name, members in nets.items() if not name.startswith("spare_")
+                 for instance, _ in members if instance.startswith("spare_")}
+        free = picture.layer(0xFF00FF, legend="spare cells")
+        used = picture.layer(0x000000, legend="spare cells in use")
+        for name in standard:
+            if name.startswith("spare_"):
+                (used if name in wired else free).insert(cells[name].bbox().enlarged(mark, mark))
 
     if args.legend:
         height = die.height() * layout.dbu / 30

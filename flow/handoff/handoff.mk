@@ -1,5 +1,5 @@
-# Hand-off views of both levels for chip integration, for the frozen build
-# and the arbitration change. Each output has a stamp, as in pnr.mk, and is
+# Hand-off views of both levels for chip integration, for the frozen build,
+# the arbitration change and release 1.1. Each output has a stamp, as in pnr.mk, and is
 # redone only when the content of its inputs changes.
 
 HANDOFF := build/handoff
@@ -96,3 +96,24 @@ handoff-frozen: $(HANDOFF_FILES_$(HANDOFF_FROZEN))
 handoff-eco: $(HANDOFF_FILES_$(HANDOFF_ECO))
 	$(call check_views,$(HANDOFF_ECO),drv_stripe,$(ECO)/drv_stripe/final.def)
 	$(call check_views,$(HANDOFF_ECO),drv_top,build/drv_top/final.def)
+
+# Release 1.1: the spare base at both levels, and the metal-only change,
+# which is the spare top's database with the changed partition's GDS and views
+HANDOFF_SPARE := $(HANDOFF)/spare
+$(eval $(call handoff_level,$(HANDOFF_SPARE),drv_stripe,$(SPARE)/drv_stripe,$(SPARE)/drv_stripe/final.gds,$(SPARE_STRIPE_VIEWS),$(SDC_spare/drv_stripe)))
+$(eval $(call handoff_level,$(HANDOFF_SPARE),drv_top,$(SPARE)/drv_top,$(SPARE)/drv_top/final.gds,$(SPARE_STRIPE_VIEWS),$(SDC_drv_top)))
+
+HANDOFF_METAL := $(HANDOFF)/metal
+$(eval $(call handoff_level,$(HANDOFF_METAL),drv_stripe,$(METAL_STRIPE),$(METAL_STRIPE)/final.gds,$(METAL_STRIPE_VIEWS),$(SDC_metal/drv_stripe)))
+$(eval $(call handoff_level,$(HANDOFF_METAL),drv_top,$(SPARE)/drv_top,$(METAL)/drv_top/final.gds,$(METAL_STRIPE_VIEWS),$(SDC_drv_top)))
+
+.PHONY: handoff-1.1 handoff-spare handoff-metal
+handoff-1.1: handoff-spare handoff-metal
+
+handoff-spare: $(HANDOFF_FILES_$(HANDOFF_SPARE))
+	$(call check_views,$(HANDOFF_SPARE),drv_stripe,$(SPARE)/drv_stripe/final.def)
+	$(call check_views,$(HANDOFF_SPARE),drv_top,$(SPARE)/drv_top/final.def)
+
+handoff-metal: $(HANDOFF_FILES_$(HANDOFF_METAL))
+	$(call check_views,$(HANDOFF_METAL),drv_stripe,$(METAL_STRIPE)/final.def)
+	$(call check_views,$(HANDOFF_METAL),drv_top,$(SPARE)/drv_top/final.def)
