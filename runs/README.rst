@@ -229,6 +229,87 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 31,717 and 147,031 um2 outlines
+   * - spare base, first layout with the pin placer's pins (``spares.rst``)
+     - drv_stripe-spare
+     - routed; sign-off ``frozen`` fails on 578 pins
+     - +14.7
+     - n/a
+     - +10.0
+     - none
+     - 0
+     - 704 spare cells in 44 islands
+   * - spare base, the 1.0 pin shapes (``spares.rst``)
+     - drv_stripe-spare
+     - routed; ``frozen`` passes (ports, pins, outline)
+     - +21.8
+     - 0
+     - +8.0
+     - none
+     - 0
+     - 704 spare cells in 44 islands
+   * - spare top, first layout (``spares.rst``)
+     - drv_top-spare
+     - routed; flat timing fails on output ports
+     - +12.2 alone, -6.3 flat
+     - -12.3 flat
+     - +3.4 flat
+     - none
+     - 0
+     - 816 spare cells in 51 islands
+   * - spare top, output ports repaired 25 ps early (``spares.rst``)
+     - drv_top-spare
+     - routed; flat timing fails
+     - -5.5 flat
+     - n/a
+     - +5.9 flat
+     - none
+     - 0
+     - unchanged
+   * - spare top, partition clocks a buffer later (``spares.rst``)
+     - drv_top-spare
+     - routed; flat timing passes at every corner
+     - +10.5 alone, +11.2 flat
+     - 0
+     - +8.3 alone, +8.0 flat (FF)
+     - none
+     - 0
+     - 816 spare cells in 51 islands
+   * - metal-only clip, gates ahead of the register (``metal.rst``)
+     - drv_stripe-metal
+     - routed
+     - -150.7
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - no cell added or moved
+   * - metal-only clip, gates beside bit 0's register (``metal.rst``)
+     - drv_stripe-metal
+     - routed
+     - -18.7
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - no cell added or moved
+   * - metal-only clip, gates beside the FIFO (``metal.rst``)
+     - drv_stripe-metal
+     - routed; 7 spares, 19 nets, M1 to M6 and V1 to V5 changed
+     - +21.8
+     - 0
+     - +8.0
+     - none
+     - 0
+     - no cell added or moved
+   * - release 1.1 run, ``make signoff-1.1`` from a clean checkout (``release.rst``)
+     - all four 1.1 levels
+     - sign-off: both partitions PASS, both tops OPEN on the listed mutants and IR items only; own checks and hand-off pass
+     - +27.0 / +22.9 / +27.0 / +22.8
+     - 0
+     - +8.1 / +8.0 / +8.1 / +8.0
+     - none
+     - 0
+     - 31,717 and 147,031 um2 outlines
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

@@ -1,4 +1,7 @@
-===========
+========
+Releases
+========
+
 Release 1.0
 ===========
 
@@ -14,7 +17,7 @@ UTC on an otherwise idle machine and ended after 14,077 s (3 hours 55
 minutes) with ``signoff: every part passed``.
 
 Verdicts
-========
+--------
 
 The last line of each level, and of the run::
 
@@ -56,7 +59,7 @@ top's configuration. By the design's own bench, which binds at a release, it
 is 12 of 20.
 
 Project checks
-==============
+--------------
 
 ============================  ================================  ================================
 check                         frozen build                      arbitration change
@@ -83,7 +86,7 @@ to 317.5 ps with 46.2 ps in the changed one. These are the only figures here
 that are not from the release run itself.
 
 Hand-off
-========
+--------
 
 ``make handoff`` wrote 18 views for each build into ``build/handoff/frozen/``
 and ``build/handoff/eco/``: for ``drv_top`` and ``drv_stripe`` the GDS, the
@@ -94,7 +97,7 @@ source``), and the views check passed for both levels of both builds, as
 the verdict lines above show.
 
 Compared with the README
-========================
+------------------------
 
 Every sign-off figure that the README gives for this run was read again from
 its report and matches, as does every figure of the project's checks above:
@@ -125,3 +128,125 @@ chains (``eco.rst``). The README's figures named these earlier runs before
 this one and needed no figure changed. Only the counts of passed checks
 moved: each level counts one check fewer than in its earlier runs, because
 ``record`` wrote its figures here instead of comparing them.
+
+Release 1.1
+===========
+
+Release 1.1 rests on one ``make signoff-1.1 RECORD=1`` in a fresh clone of
+commit ``b29b3ed``, placed beside the project's usual folder so that the
+command found the locked limits and compared them (``lock`` passed at every
+level). In that clone, CI (``make ci``) had run first and printed "ci: 37
+passed, 0 failed" after 1,142 s; it built both levels of release 1.0 from
+synthesis, the arbitration change's ECO, the spare base at both levels and the
+metal-only change, from the clone's own files. ``make signoff-1.1`` then found
+every layout up to date, ran the sign-off command whole on
+``drv_stripe-spare``, ``drv_top-spare``, ``drv_stripe-metal`` and
+``drv_top-metal`` with the project's own checks after each build, and ended
+with ``make handoff-1.1``. It started at 03:24 UTC on an otherwise idle
+machine and ended after 9,000 s (2 hours 30 minutes) with ``signoff-1.1:
+every part passed``.
+
+Verdicts
+--------
+
+The last line of each level, and the project's checks that print one::
+
+    SIGNOFF PASS drv_stripe-spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top-spare (not signed off): 28 passed; open: mutants, ir; not applicable: antenna, rebuilt, faults, record
+    grid-drop: PASS: top grid VDD 0.967%, VSS 1.210% against 2.0%; with the partition's 0.469% against 3.0% in all
+    SIGNOFF PASS drv_stripe-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top-metal (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+    grid-drop: PASS: top grid VDD 0.967%, VSS 1.210% against 2.0%; with the partition's 0.469% against 3.0% in all
+    mask_diff: changed metal and via layers: M1 M2 V1 V2 M3 V3 M4 V4 M5 V5 M6
+    mask_diff: PASS, no base layer changed
+    check_views: drv_stripe: 581 signal and 2 supply pins and the 245.754 x 129.06 um outline agree in the LEF, 3 Liberty files, the netlist and the DEF
+    check_views: drv_top: 488 signal and 2 supply pins and the 542.268 x 271.14 um outline agree in the LEF, 3 Liberty files, the netlist and the DEF
+    signoff-1.1: every part passed
+    rc=0 took 9000 s
+
+The ``mask_diff`` pair was printed once for the partition's GDS and once for
+the top's, and ``check_views`` once for each build; each printed the same.
+``record`` is not applicable because ``RECORD=1`` passes ``--record``. These
+levels had no rows yet, so the run wrote them to ``signoff.csv`` (86 rows),
+and a later run compares with them. The metal top has no ``frozen`` check:
+its configuration reads the spare base's top database itself, and its masks
+are compared by ``make metal-masks`` instead.
+
+The open items are the rows of ``signoff/pending``, and each still fails as
+its row says::
+
+    drv_top-spare  OPEN  ir       fail drop/VDD: 5.9076 % (at most 2), 41.4 mV at u_stripe0 (123.453, 65.196)
+                                  fail drop/VSS: 5.7316 % (at most 2), 40.1 mV at u_stripe2 (418.815, 206.124)
+    drv_top-spare  OPEN  mutants  fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+    drv_top-metal  OPEN  ir       fail drop/VDD: 5.9077 % (at most 2), 41.4 mV at u_stripe0 (123.453, 65.196)
+                                  fail drop/VSS: 5.7317 % (at most 2), 40.1 mV at u_stripe2 (418.815, 206.124)
+    drv_top-metal  OPEN  mutants  fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+By the design's own bench, which binds at a release, the control figure is
+60% (12 of 20) at both tops, as the command's notes say. The seven control
+survivors at both tops are mutants 90, 102, 103, 106, 107, 108 and 109, the
+same as at ``drv_top-eco`` (``mutants.rst``). At both metal levels the
+mutant check ran whole: the partition caught 28 of 30 and 19 of 20 (control),
+the top 26 of 30 and 13 of 20.
+
+Project checks
+--------------
+
+============================  ================================  ================================
+check                         spare base                        metal build
+============================  ================================  ================================
+flat timing, SS setup         +11.2 ps (func)                   +11.1 ps (func)
+flat timing, FF hold          +8.0 ps (func)                    +8.0 ps (func)
+clock insertion, SS           511.5 ps at most                  511.5 ps at most
+clock skew, SS                41.0 ps in each partition,        41.0 ps in each partition,
+                              48.2 ps across the block          48.2 ps across the block
+SLVT share                    19.5% partition, 15.2% top        19.5% partition, 15.2% top
+floorplan and scan check      0 failed                          0 failed
+scan shift                    4 and 18 chains pass              4 and 18 chains pass
+four-state, RTL and netlist   7 control outputs known           7 control outputs known
+round trip                    31 cycles (limit 40)              31 cycles (limit 40)
+top grid drop                 0.967% VDD, 1.210% VSS;           0.967% VDD, 1.210% VSS;
+                              1.679% with the partition's       1.679% with the partition's
+masks changed                 n/a                               M1 to M6 and V1 to V5 only, at
+                                                                both levels
+============================  ================================  ================================
+
+Hand-off
+--------
+
+``make handoff-1.1`` wrote 18 views for each build into
+``build/handoff/spare/`` and ``build/handoff/metal/``: for ``drv_top`` and
+``drv_stripe`` the GDS, the LEF abstract, Liberty at SS, TT and FF, the
+netlist, the SPEF and the SDC of each mode. Every SDC read back as from its
+source (``drv_stripe.func.sdc: 1169 figures as from its source``,
+``drv_top.func.sdc: 983 figures as from its source``), and the views check
+passed for both levels of both builds.
+
+Compared with the README
+------------------------
+
+Every sign-off figure that the README's release 1.1 section gives was read
+again from the run's reports (``report.json`` of each level) and the log:
+
+===============================  ===================  ===================
+figure                           spare base           metal build
+===============================  ===================  ===================
+partition setup at SS            +27.0 ps             +27.0 ps
+partition hold at FF             +8.1 ps              +8.1 ps
+partition clock slew at TT       46.4 ps              46.4 ps
+partition IR drop                0.47%                0.47%
+partition power, workload at TT  146.0 mW             146.0 mW
+partition mutants, all, control  28 and 19 of 30, 20  28 and 19 of 30, 20
+partition coverage, lines        99.6%                99.6%
+top setup at SS                  +22.9 ps             +22.8 ps
+top hold at FF                   +8.0 ps              +8.0 ps
+top clock slew at TT             40.6 ps              40.6 ps
+top power, workload at TT        615.9 mW             615.9 mW
+top mutants, all, control        26 and 13 of 30, 20  26 and 13 of 30, 20
+top coverage, lines, branches    100%, 99.6%          100%, 99.6%
+die area, partition and top      31,717 and 147,031   31,717 and 147,031
+partition cells, cell area       91,077, 13,499.9     91,077, 13,499.9
+top cells, cell area             41,192, 5,700.5      41,192, 5,700.5
+cells added, removed, moved      n/a                  0, 0, 0 (19 nets
+                                                      rerouted)
+===============================  ===================  ===================

@@ -35,6 +35,49 @@ drv_stripe-eco,setup_slack_ns,0.030221
 drv_stripe-eco,synth_cells,78278
 drv_stripe-eco,timed_endpoints,69420
 drv_stripe-eco,wire_length_um,583744
+drv_stripe-metal,bench_cycles,33320
+drv_stripe-metal,bench_floor_clip_pixels,426
+drv_stripe-metal,bench_floor_late_beats,376
+drv_stripe-metal,bench_floor_rows_all,3
+drv_stripe-metal,bench_floor_rows_none,10
+drv_stripe-metal,bench_floor_rows_one,12
+drv_stripe-metal,bench_floor_rows_two,3
+drv_stripe-metal,bench_floor_weak_pixels,61440
+drv_stripe-metal,bench_rate_permille,998
+drv_stripe-metal,cell_area_um2,13499.9
+drv_stripe-metal,core_area_um2,31313.4
+drv_stripe-metal,die_area_um2,31717
+drv_stripe-metal,excepted_endpoints,604
+drv_stripe-metal,exceptions,13
+drv_stripe-metal,hold_slack_ns,0.008102
+drv_stripe-metal,max_delays_ns,0.7407
+drv_stripe-metal,period_ns,0.7407
+drv_stripe-metal,power_mw,145.982
+drv_stripe-metal,setup_slack_ns,0.026988
+drv_stripe-metal,synth_cells,78432
+drv_stripe-metal,timed_endpoints,69420
+drv_stripe-metal,wire_length_um,591053
+drv_stripe-spare,bench_cycles,33320
+drv_stripe-spare,bench_floor_late_beats,378
+drv_stripe-spare,bench_floor_rows_all,3
+drv_stripe-spare,bench_floor_rows_none,6
+drv_stripe-spare,bench_floor_rows_one,12
+drv_stripe-spare,bench_floor_rows_two,3
+drv_stripe-spare,bench_floor_weak_pixels,61440
+drv_stripe-spare,bench_rate_permille,998
+drv_stripe-spare,cell_area_um2,13499.9
+drv_stripe-spare,core_area_um2,31313.4
+drv_stripe-spare,die_area_um2,31717
+drv_stripe-spare,excepted_endpoints,604
+drv_stripe-spare,exceptions,13
+drv_stripe-spare,hold_slack_ns,0.008102
+drv_stripe-spare,max_delays_ns,0.7407
+drv_stripe-spare,period_ns,0.7407
+drv_stripe-spare,power_mw,145.977
+drv_stripe-spare,setup_slack_ns,0.026988
+drv_stripe-spare,synth_cells,78278
+drv_stripe-spare,timed_endpoints,69420
+drv_stripe-spare,wire_length_um,590736
 drv_top,bench_cycles,33320
 drv_top,bench_rate_permille,998
 drv_top,cell_area_um2,5519.52
@@ -71,3 +114,46 @@ drv_top-eco,setup_slack_ns,0.019017
 drv_top-eco,synth_cells,29404
 drv_top-eco,timed_endpoints,31854
 drv_top-eco,wire_length_um,360005
+drv_top-metal,bench_cycles,33320
+drv_top-metal,bench_floor_clip_pixels,426
+drv_top-metal,bench_floor_late_beats,376
+drv_top-metal,bench_floor_rows_all,3
+drv_top-metal,bench_floor_rows_none,10
+drv_top-metal,bench_floor_rows_one,12
+drv_top-metal,bench_floor_rows_two,3
+drv_top-metal,bench_floor_weak_pixels,61440
+drv_top-metal,bench_rate_permille,998
+drv_top-metal,cell_area_um2,5700.52
+drv_top-metal,core_area_um2,145946
+drv_top-metal,die_area_um2,147031
+drv_top-metal,excepted_endpoints,660
+drv_top-metal,exceptions,13
+drv_top-metal,hold_slack_ns,0.007966
+drv_top-metal,max_delays_ns,0.7407
+drv_top-metal,period_ns,0.7407
+drv_top-metal,power_mw,615.938
+drv_top-metal,setup_slack_ns,0.022821
+drv_top-metal,synth_cells,29477
+drv_top-metal,timed_endpoints,31854
+drv_top-metal,wire_length_um,362238
+drv_top-spare,bench_cycles,33320
+drv_top-spare,bench_floor_late_beats,378
+drv_top-spare,bench_floor_rows_all,3
+drv_top-spare,bench_floor_rows_none,6
+drv_top-spare,bench_floor_rows_one,12
+drv_top-spare,bench_floor_rows_two,3
+drv_top-spare,bench_floor_weak_pixels,61440
+drv_top-spare,bench_rate_permille,998
+drv_top-spare,cell_area_um2,5700.52
+drv_top-spare,core_area_um2,145946
+drv_top-spare,die_area_um2,147031
+drv_top-spare,excepted_endpoints,660
+drv_top-spare,exceptions,13
+drv_top-spare,hold_slack_ns,0.007966
+drv_top-spare,max_delays_ns,0.7407
+drv_top-spare,period_ns,0.7407
+drv_top-spare,power_mw,615.921
+drv_top-spare,setup_slack_ns,0.022893
+drv_top-spare,synth_cells,29477
+drv_top-spare,timed_endpoints,31854
+drv_top-spare,wire_length_um,362238
