@@ -10,13 +10,15 @@ ASAP7 and holds four instances of one hardened partition, ``drv_stripe``, and
 what you need to place, connect, time and power it without reading our flow.
 The behaviour behind the ports is in the specification and the interface.
 
-There are two builds with the same outline, pins, top layout and bump pattern.
-The frozen build is the RTL at its freeze. The changed build adds the
-arbitration change (a vote floor for each partition), built as an ECO on the
-frozen partition, so all four instances take it. The views of both are made
-by ``make handoff`` into ``build/handoff/frozen`` and ``build/handoff/eco``:
-GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and an SDC for each mode,
-for ``drv_top`` and ``drv_stripe``.
+Release 1.0 has two builds with the same outline, pins, top layout and bump
+pattern. The frozen build is the RTL at its freeze. The changed build adds
+the arbitration change (a vote floor for each partition), built as an ECO on
+the frozen partition, so all four instances take it. The views of both are
+made by ``make handoff`` into ``build/handoff/frozen`` and
+``build/handoff/eco``: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and
+an SDC for each mode, for ``drv_top`` and ``drv_stripe``. Release 1.1 adds
+two builds in the same outline and pins, with spare cells for later fixes in
+metal (section "Release 1.1 builds" below).
 
 The block is not signed off yet. The last section lists what is open.
 
@@ -25,9 +27,10 @@ the frozen build are those of the run record "Sign-off runs, both levels"
 (section "After the gap test"), and those of the changed build come from the
 run record "Arbitration change, ECO on the partition" (sections "Whole
 sign-off of the changed partition with its chains" and "Whole sign-off of the
-changed top"). The release run (run record "Release 1.0"), one ``make
-signoff`` of both builds from a clean checkout of commit ``70ca47c``, gave the
-same figures again.
+changed top"). The release run (run record "Releases", section "Release
+1.0"), one ``make signoff`` of both builds from a clean checkout of commit
+``70ca47c``, gave the same figures again. Figures of the release 1.1 builds
+come from their release run (same record, section "Release 1.1").
 
 Outline and orientation
 =======================
@@ -482,6 +485,51 @@ layer is left for the chip to route across the block. The chip reaches the
 pins at the die edge, on M4 and M6 from the west and east and on M5 and M7
 from the south, and its bumps land on the M9 straps.
 
+Release 1.1 builds
+==================
+
+Release 1.1 has two more builds, both with the outline, the signal pins
+(each pin's layer and shape), the ports, the bank and table placement, the
+supply grid and the bump pattern of release 1.0, so the chip sees the same
+footprint. The sign-off command's ``frozen`` check compares the ports, pins
+and outline of each level with the 1.0 routed database and finds no change.
+``make handoff-1.1`` writes the views of both, named as above, into
+``build/handoff/spare`` and ``build/handoff/metal``.
+
+The spare base is the arbitration change laid out again from synthesis, with
+islands of spare gates at both levels (run record "Spare base of release
+1.1"). Its behaviour at the ports is the changed build's. Its clock tree is
+not the 1.0 tree: one buffer stands ahead of each partition's clock pin at
+the top, so that the partitions' registers, and with them the mean arrival
+that the port budgets count from, move later. The insertion figures of the
+spare base, from its flat timing run in the release 1.1 run (``make
+spare-flat-timing``, functional mode, late latencies with the 5% derate),
+take the place of the table in "Clocks" for this build:
+
+============  ======  ============  =========  ===========  ==============
+clock         corner  least (ps)    most (ps)  skew, block  skew, one
+                                               (ps)         partition (ps)
+============  ======  ============  =========  ===========  ==============
+``clk``       SS      463.2         511.5      48.2         41.0
+``clk``       TT      356.9         394.3      37.4         30.6
+``clk``       FF      293.9         328.6      34.7         28.1
+``ring_clk``  SS      192.1         205.2      13.1         2.3
+``ring_clk``  TT      146.3         155.3      9.0          2.0
+``ring_clk``  FF      120.5         127.1      6.6          1.8
+============  ======  ============  =========  ===========  ==============
+
+The latest sink is about 95 ps later than in release 1.0 and still within
+the 650 ps cap. The chip's tree must take the later arrival into account
+when it balances the block against its neighbours.
+
+The metal build is the spare base with the symmetric clip: the test
+difference in every detector slot lies between -127 and +127, and -128 never
+leaves the block (interface, "Top ports"). The change is made in the
+partition's metal and vias alone (M1 to M6, V1 to V5) with seven spare gates,
+so every other layer of its GDS, and the whole top database, are the spare
+base's. Its views differ from the spare base's only in the partition's GDS,
+netlist, parasitics and timing models, and in the top's GDS.
+
 Estimates
 =========
 
@@ -499,9 +547,10 @@ The SRAM has a typical view only, so these figures are estimates:
 Not signed off
 ==============
 
-The partition's sign-off run passes in both builds. The block is open on
-these items, which the sign-off's list of open items and the project overview
-("Closed and open") name:
+The partition's sign-off run passes in every build, the release 1.1 builds
+included. The block is open on these items, at every top, which the
+sign-off's list of open items and the project overview ("Closed and open")
+name:
 
 =========================================  ========================================================
 item                                       state
