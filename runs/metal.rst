@@ -6,8 +6,8 @@ The metal build clips the test difference to -127 to +127 (specification,
 "Symmetric clip (metal build)"). It is made on the routed spare base of the
 partition (``runs/spares.rst``) by rewiring spare gates where they stand, so
 no cell is added, removed or moved and only metal and via masks change. All
-four instances of the top take the changed partition. The top keeps the spare
-base's database, and only its merged GDS is new.
+four instances of the top take the changed partition (4 of 4 changed). The
+top keeps the spare base's database, and only its merged GDS is new.
 
 The logic
 =========
