@@ -160,3 +160,38 @@ to be tried again. It read 5.9043% on VDD at ``u_stripe0`` and 5.7291% on VSS
 at ``u_stripe2``, the figures above, from the same four M1 nodes at the
 partitions' centres (VDD 0.658670 V at ``u_stripe0``, VSS 0.040104 V at
 ``u_stripe2``). The pending row stays.
+
+Release 1.1 session
+===================
+
+The machine's notes asked again for every 'tool:' row to be tried. The
+whole sign-off runs of ``drv_top-spare`` and ``drv_top-metal`` in the release
+1.1 run (``release.rst``) tried these tops' rows with version 1.6d: 5.9076%
+and 5.7317% on VDD and VSS, from the same four M1 nodes at the partitions'
+centres.
+
+The frozen top was tried in the release 1.1 run's clean checkout, whose
+build folder held no whole sign-off run of the frozen partition. There
+``signoff run signoff/drv_top.toml --only ir`` passed at 0.6016% on VDD and
+0.7064% on VSS, with the worst nodes at the table SRAMs, and so did ``--only
+ir`` and ``--only power,ir`` after a power-only run of the partition
+(``--only power``, verdict PARTIAL), each with its own ``--out``. That is not
+a mended fault. The power run counted the top's own cells only
+(``power_mw=32.119``, against 615.7 mW with the partitions), and the voltage
+file gives the four partition nodes 0.699939 to 0.699970 V, so the partitions
+drew no current. In each of these runs the command noted that nothing fails
+under the pending row, rather than failing for want of the partition's
+power.
+
+Then the partition ran whole (``signoff run signoff/drv_stripe.toml``,
+SIGNOFF PASS with 29 checks, its figures within 2% of the record), and
+``--only power,ir`` on the top read the old figures again::
+
+    OPEN  ir           0 of 2 items passed, 571 s
+            fail drop/VDD: 5.9043 % (at most 2), 41.3 mV at u_stripe0 (123.453, 65.196)
+            fail drop/VSS: 5.7291 % (at most 2), 40.1 mV at u_stripe2 (418.815, 206.124)
+    figures: power_mw=615.73
+
+So the command takes a partition's current only from a whole run of that
+partition, and a run of its IR item counts only beside one. The row stays,
+and so do those of the other tops.
