@@ -273,6 +273,11 @@ SIGNOFF_CHECKS := flat-timing vt-share check-floorplan scan-shift four-state rou
 # make signoff RECORD=1 also renews runs/signoff.csv from the whole runs
 SIGNOFF_RECORD := $(if $(RECORD),--record)
 
+# Every build file that the levels' configurations name, so that a sign-off
+# target builds all that its runs read, whatever ran before it
+config_files = $(or $(shell $(PYTHON) scripts/config_files.py $(foreach level,$(1),signoff/$(level).toml)),\
+  $(error no build files read from the configurations of $(1)))
+
 # $(call signoff_parts,LEVELS,CHECKS): each level's sign-off run and each
 # check, collecting what failed in the shell variable failed
 define signoff_parts
@@ -284,7 +289,7 @@ define signoff_parts
 	done;
 endef
 
-signoff: layout eco-layout
+signoff: layout eco-layout $$(call config_files,$$(LEVELS) $$(ECO_LEVELS))
 	@failed=""; \
 	$(call signoff_parts,$(LEVELS),$(SIGNOFF_CHECKS)) \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
@@ -292,7 +297,7 @@ signoff: layout eco-layout
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every part passed"
 
-eco-signoff: eco-layout
+eco-signoff: eco-layout $$(call config_files,$$(ECO_LEVELS))
 	@failed=""; \
 	$(call signoff_parts,$(ECO_LEVELS),$(ECO_SIGNOFF_CHECKS)) \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
@@ -342,6 +347,12 @@ define patched_copy
 $(1)/src.hash: FORCE
 	@$$(STAMP) $$@ --text "$(3) $(4)" $(2) scripts/eco_design.py \
 	  design.json designs/drv_stripe.json $$(shell git ls-files $$(ECO_COPIED))
+
+# files of the copy that sign-off configurations name
+$(1)/design.json $(1)/drv_stripe.json: $(1)/src.done
+	@test -s $$@
+$(1)/src/%: $(1)/src.done
+	@test -e $$@
 
 $(1)/src.done: $(1)/src.hash
 	rm -rf $(1)/src && mkdir -p $(1)/src

@@ -84,7 +84,7 @@ metal-masks: metal-layout
 SPARE_LEVELS := drv_stripe-spare drv_top-spare
 METAL_LEVELS := drv_stripe-metal drv_top-metal
 .PHONY: signoff-1.1
-signoff-1.1: spare-layout metal-layout
+signoff-1.1: spare-layout metal-layout $$(call config_files,$$(SPARE_LEVELS) $$(METAL_LEVELS))
 	@failed=""; \
 	$(call signoff_parts,$(SPARE_LEVELS),$(SPARE_CHECKS)) \
 	$(call signoff_parts,$(METAL_LEVELS),$(METAL_CHECKS)) \
