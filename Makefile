@@ -145,14 +145,14 @@ equiv: $(foreach level,$(LEVELS),$(BUILD)/$(level)/equiv.done)
 FLAT_REPORTS := $(BUILD)/flat
 FLAT_SESSIONS := SS_func SS_shift TT_func TT_shift FF_func FF_shift
 
-# $(call flat_timing,PARTITION_FOLDER,REPORTS[,TOP_FOLDER])
+# $(call flat_timing,PARTITION_FOLDER,REPORTS[,TOP_FOLDER,TOP_SDC])
 define flat_timing
 	@failed=0; \
 	for session in $(FLAT_SESSIONS); do \
 	  out=$(2)/$$session; rm -rf $$out; mkdir -p $$out; \
 	  FLAT_TOP_NETLIST=$(or $(3),$(BUILD)/drv_top)/final.v FLAT_STRIPE_NETLIST=$(1)/final.v \
 	  FLAT_TOP_SPEF=$(or $(3),$(BUILD)/drv_top)/final.spef FLAT_STRIPE_SPEF=$(1)/final.spef \
-	  FLAT_SDC=$(SDC_drv_top) FLAT_CORNER=$${session%_*} SDC_MODE=$${session#*_} FLAT_REPORTS=$$out \
+	  FLAT_SDC=$(or $(4),$(SDC_drv_top)) FLAT_CORNER=$${session%_*} SDC_MODE=$${session#*_} FLAT_REPORTS=$$out \
 	    $(PNR_RUN) flow/flat/flat_timing.tcl > $$out/flat_timing.log 2>&1 || failed=1; \
 	  if [ -f $$out/summary.txt ]; then cat $$out/summary.txt; else tail -n 5 $$out/flat_timing.log; fi; \
 	done; \
@@ -173,12 +173,12 @@ vt-share: layout
 # the power figures of both levels' sign-off runs.
 .PHONY: grid-drop eco-grid-drop
 GRID_DROP_SUPPLY := 0.7
-# $(call grid_drop,PARTITION_REPORT,TOP_POWER,REPORT[,TOP_FOLDER,PARTITION_VIEWS])
+# $(call grid_drop,PARTITION_REPORT,TOP_POWER,REPORT[,TOP_FOLDER,PARTITION_VIEWS,LIMITS_SUFFIX])
 grid_drop = mkdir -p $(dir $(3)) && \
   $(PYTHON) scripts/grid_drop.py --def $(or $(4),$(BUILD)/drv_top)/final.def \
   --lef $(or $(5),$(STRIPE_VIEWS))/drv_stripe.lef --macro-lef $(PLATFORM)/lef/fakeram_256x64.lef \
-  --config signoff/drv_top.common.toml --top-limits signoff/drv_top.limits.toml \
-  --partition-limits signoff/drv_stripe.limits.toml \
+  --config signoff/drv_top.shared.toml --top-limits signoff/drv_top$(6).limits.toml \
+  --partition-limits signoff/drv_stripe$(6).limits.toml \
   --partition-report $(1) --top-power $(2) \
   --rules $(PLATFORM)/rcx_patterns.rules --rc $(PLATFORM)/setRC.tcl \
   --supply $(GRID_DROP_SUPPLY) --report $(3)
@@ -208,26 +208,29 @@ round-trip:
 	bash tools/run_round_trip.sh $(SIMCHECKS)/round_trip
 
 # CI: the benches with coverage, and the flow from synthesis through routing
-# with its checks, for the frozen build, the arbitration change and release
-# 1.1 (the spare base and the metal-only change). The patched sources and
-# the changed partitions' netlists come first; then the benches run in two
-# lanes beside the flow. Once the frozen layouts stand, the frozen and
-# changed builds' checks run in one lane and release 1.1 in two more. The
-# frozen top's bench runs with mutants. The changed tops' mutants are left
-# to their whole sign-off runs, because each top's mutant check spends 14
-# minutes in two proof processes of 10 to 11 GB, and two such checks side by
-# side took the machine to 46 of its 48 GB. Every step runs and prints its
-# time, and the count of passed and failed steps ends the log.
-CI_SOURCE_STEPS := eco-src eco-synth metal-src metal-synth
+# with its checks, for the frozen build, the arbitration change, release 1.1
+# (the spare base and the metal-only change) and the speed grade. The patched
+# sources and the changed partitions' netlists come first; then the benches
+# run in two lanes beside the flow. Once the frozen layouts stand, the frozen
+# and changed builds' checks run in one lane, and once the spare base stands,
+# release 1.1 and the grade run in three more. The frozen top's bench runs
+# with mutants. The changed tops' mutants are left to their whole sign-off
+# runs, because each top's mutant check spends 14 minutes in two proof
+# processes of 10 to 11 GB, and two such checks side by side took the machine
+# to 46 of its 48 GB. Every step runs and prints its time and the peak memory
+# of its largest process, and the count of passed and failed steps ends the
+# log.
+CI_SOURCE_STEPS := eco-src eco-synth metal-src metal-synth grade-src grade-synth-stripe
 CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
 CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench metal-model-test metal-round-trip metal-unit-stripe \
-  metal-bench
+  metal-bench grade-round-trip grade-unit-stripe grade-bench
 CI_LAYOUT_STEPS := synth layout
 CI_FLOW_STEPS := check-layout early check-floorplan equiv scan-shift four-state \
   eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv
 CI_SPARE_STEPS := spare-check-layout spare-check-floorplan spare-equiv \
   metal-layout metal-check-layout metal-masks metal-equiv
-CI_LANES := sources function eco-function layout flow spare-layout spare-early spare
+CI_GRADE_STEPS := grade-layout grade-check-layout grade-check-floorplan grade-early grade-equiv
+CI_LANES := sources function eco-function layout flow spare-layout spare-early spare grade
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -235,7 +238,7 @@ ci:
 	  name=$$1; shift; passed=0; failed=0; failures=""; \
 	  for step in "$$@"; do \
 	    echo "=== $$step"; started=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then \
+	    if /usr/bin/time -f "=== $$step peak memory %M kB" $(MAKE) --no-print-directory $$step; then \
 	      passed=$$((passed + 1)); \
 	    else \
 	      failed=$$((failed + 1)); failures="$$failures $$step"; \
@@ -250,7 +253,8 @@ ci:
 	{ \
 	  lane layout $(CI_LAYOUT_STEPS); \
 	  lane flow $(CI_FLOW_STEPS) & \
-	  { lane spare-layout spare-layout; lane spare-early spare-early & lane spare $(CI_SPARE_STEPS) & wait; } & \
+	  { lane spare-layout spare-layout; \
+	    lane spare-early spare-early & lane spare $(CI_SPARE_STEPS) & lane grade $(CI_GRADE_STEPS) & wait; } & \
 	  wait; \
 	} & wait; \
 	passed=0; failed=0; failures=""; \
@@ -342,11 +346,12 @@ ECO_STRIPE_VIEWS := $(ECO)/drv_stripe/views
 
 .PHONY: eco-src eco-model-test eco-synth eco-layout eco-equiv eco-bench eco-signoff
 # A patched copy of the sources and the design descriptions that point at
-# it: folder, patches, cases to write, bench runs to add
+# it: folder, patches, cases to write, bench runs to add, further files to
+# copy, clock period in ns where it differs
 define patched_copy
 $(1)/src.hash: FORCE
-	@$$(STAMP) $$@ --text "$(3) $(4)" $(2) scripts/eco_design.py \
-	  design.json designs/drv_stripe.json $$(shell git ls-files $$(ECO_COPIED))
+	@$$(STAMP) $$@ --text "$(3) $(4)$(if $(5)$(6), $(5) $(6))" $(2) scripts/eco_design.py \
+	  design.json designs/drv_stripe.json $$(shell git ls-files $$(ECO_COPIED) $(5))
 
 # files of the copy that sign-off configurations name
 $(1)/design.json $(1)/drv_stripe.json: $(1)/src.done
@@ -356,10 +361,10 @@ $(1)/src/%: $(1)/src.done
 
 $(1)/src.done: $(1)/src.hash
 	rm -rf $(1)/src && mkdir -p $(1)/src
-	git ls-files -z $$(ECO_COPIED) | tar --null -T - -cf - | tar -xf - -C $(1)/src
+	git ls-files -z $$(ECO_COPIED) $(5) | tar --null -T - -cf - | tar -xf - -C $(1)/src
 	for patch in $(2); do patch -p1 -s -d $(1)/src < $$$$patch; done
 	cd $(1)/src && $$(PYTHON) model/make_cases.py $(3)
-	$$(PYTHON) scripts/eco_design.py --source $(1)/src $(foreach run,$(4),--run "$(run)") \
+	$$(PYTHON) scripts/eco_design.py --source $(1)/src $(foreach run,$(4),--run "$(run)") $(if $(6),--period $(6)) \
 	  design.json=$(1)/design.json designs/drv_stripe.json=$(1)/drv_stripe.json
 	touch $$@
 endef
@@ -506,6 +511,7 @@ metal-unit-stripe: $(METAL)/src.done
 include flow/spare/spare.mk
 include flow/metal/metal.mk
 include flow/spare/release.mk
+include flow/grade/grade.mk
 
 include flow/handoff/handoff.mk
 

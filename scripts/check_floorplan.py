@@ -31,12 +31,23 @@ FLOW = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow")
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 
 failures = []
+listed_keys = set()
 
 
 def check(condition, message):
     print(("PASS  " if condition else "FAIL  ") + message)
     if not condition:
         failures.append(message)
+
+
+def check_listed(condition, message, key):
+    """A target whose miss signoff/pending may list under key: listed, it must still fail."""
+    if key in listed_keys:
+        print(("FAIL  " if condition else "MISS  ") + message + f" (listed in signoff/pending as {key})")
+        if condition:
+            failures.append(f"{message}: the pending row {key} no longer fails")
+    else:
+        check(condition, message)
 
 
 def read_lef(paths):
@@ -259,7 +270,7 @@ def check_scan(design, masters, chains, first_port, label):
           f"{label}: scan_en tree reaches {enables} enables with fanout {worst} at most (limit {SCAN_ENABLE_FANOUT})")
 
 
-def check_stripe(folder, masters, layout=None):
+def check_stripe(folder, masters, layout=None, utilization_key=None):
     values = settings("common/floorplan.tcl", "stripe/config.tcl")
     check(values["stripe_utilization"] == str(UTILIZATION), f"stripe: outline set for {UTILIZATION:.0%} utilization")
     check(values["signal_layers"].split("-")[1] == STRIPE_TOP_LAYER, f"stripe: signal routing up to {STRIPE_TOP_LAYER}")
@@ -280,8 +291,8 @@ def check_stripe(folder, masters, layout=None):
         elif not component["master"].startswith("TAPCELL"):
             cell_area += area
     utilization = cell_area / (core_area - macro_area)
-    check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"stripe: utilization at start {utilization:.1%} (target {UTILIZATION:.0%})")
+    check_listed(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"stripe: utilization at start {utilization:.1%} (target {UTILIZATION:.0%})", utilization_key)
 
     # Banks: two rows of eight along the north and south core edges, pins
     # facing a shared channel, backs against a neighbour, the core edge or
@@ -397,6 +408,18 @@ def check_top(folder, masters):
             check(joined, f"top: scan_in[{port}] and scan_out[{port}] reach {plain(name)} chain {chain}")
 
 
+def check_same_macros(layout, reference, masters, label):
+    """Every macro (banks, tables, partitions) placed as in another build."""
+    design = read_def(layout)
+    before = read_def(reference)
+    macros = lambda d: {name: (c["master"], c["place"]) for name, c in d["components"].items()
+                        if masters.get(c["master"], {}).get("class") == "BLOCK"}
+    now, then = macros(design), macros(before)
+    moved = sorted(name for name in set(now) | set(then) if now.get(name) != then.get(name))
+    check(now and not moved, f"{label}: {len(now)} macros placed as in {reference} ({len(moved)} differ"
+          + (f", such as {plain(moved[0])})" if moved else ")"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--stripe", help="build folder of the partition")
@@ -404,16 +427,29 @@ def main():
                         "the utilization at start is still read from the folder's floorplan.def")
     parser.add_argument("--top", help="build folder of the top")
     parser.add_argument("--views", help="folder of the partition's LEF abstract")
+    parser.add_argument("--utilization-key", help="key of signoff/pending that may list a miss of the partition's "
+                        "utilization at start")
+    parser.add_argument("--stripe-macros-as", help="DEF of another build of the partition whose bank placement must be kept")
+    parser.add_argument("--top-macros-as", help="DEF of another build of the top whose table and partition placement "
+                        "must be kept, channels included")
     args = parser.parse_args()
 
     lefs = [os.path.join(KIT, name) for name in KIT_LEFS]
     if args.views:
         lefs.append(os.path.join(args.views, "drv_stripe.lef"))
     masters = read_lef(lefs)
+    if args.utilization_key:
+        pending = os.path.join(FLOW, "..", "signoff", "pending")
+        with open(pending) as handle:
+            listed_keys.update(line.split()[0] for line in handle if line.strip() and not line.startswith("#"))
     if args.stripe:
-        check_stripe(args.stripe, masters, args.stripe_def)
+        check_stripe(args.stripe, masters, args.stripe_def, args.utilization_key)
     if args.top:
         check_top(args.top, masters)
+    if args.stripe_macros_as:
+        check_same_macros(args.stripe_def or os.path.join(args.stripe, "place.def"), args.stripe_macros_as, masters, "stripe")
+    if args.top_macros_as:
+        check_same_macros(os.path.join(args.top, "place.def"), args.top_macros_as, masters, "top")
     print(f"check_floorplan: {len(failures)} failed")
     sys.exit(1 if failures else 0)
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Design descriptions of the arbitration change, pointing at its patched copy."""
+"""Design descriptions of a patched copy of the sources, pointing at that copy."""
 
 import argparse
 import json
@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True, help="patched copy of rtl, tb, model and tests")
     parser.add_argument("--run", action="append", default=[], help="bench run added by the change")
+    parser.add_argument("--period", type=float, help="clk period in ns, where the copy has its own")
     parser.add_argument("designs", nargs="+", help="DESIGN_JSON=OUTPUT pairs")
     args = parser.parse_args()
 
@@ -29,6 +30,12 @@ def main():
         bench["data"] = [moved(path, args.source) for path in bench["data"]]
         if design.get("flow"):
             design["flow"]["sdc"] = [moved(path, args.source) for path in design["flow"]["sdc"]]
+        if args.period is not None:
+            clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+            if len(clocks) != 1:
+                sys.exit(f"{original}: no single clk to give {args.period} ns")
+            clocks[0]["period_ns"] = args.period
+            clocks[0]["target_ns"] = args.period
         runs = bench["plusargs"] + args.run
         bench["plusargs"] = [f"{run} +cases={cases}" for run in runs]
         for path in design["files"] + bench["files"] + bench["data"]:

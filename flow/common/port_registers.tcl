@@ -57,3 +57,68 @@ proc fence_port_registers {width} {
   }
   puts "Ports: $count port registers kept within $width um of the pin edge"
 }
+
+# Keeps the registers of ports on the given sides (west, east) within width
+# microns of their edge, with every register of the units named for a side
+# (side and instance prefixes). At the top those pins face the channels, so
+# the registers end up in the channel mouths.
+proc fence_edge_registers {width sides {units {}}} {
+  set block [ord::get_db_block]
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set span [expr {int($width * $micron)}]
+  set groups {}
+  foreach {edge x0 x1} [list west [$core xMin] [expr {[$core xMin] + $span}] \
+                             east [expr {[$core xMax] - $span}] [$core xMax]] {
+    if {$edge ni $sides} {
+      continue
+    }
+    set region [odb::dbRegion_create $block ${edge}_port_registers]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 [$core yMin] $x1 [$core yMax]
+    dict set groups $edge [odb::dbGroup_create $region ${edge}_port_registers]
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* [$bterm getName]]} {
+      continue
+    }
+    set pins [$bterm getBPins]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set box [[lindex [[lindex $pins 0] getBoxes] 0] getBox]
+    if {[$box xMin] <= [$die xMin]} {
+      set edge west
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set edge east
+    } else {
+      continue
+    }
+    if {![dict exists $groups $edge]} {
+      continue
+    }
+    set register [port_register $net [string tolower [$bterm getIoType]]]
+    if {$register ne "NULL" && [$register getGroup] eq "NULL"} {
+      [dict get $groups $edge] addInst $register
+      incr count
+    }
+  }
+  dict for {edge prefixes} $units {
+    foreach inst [$block getInsts] {
+      if {[$inst findITerm CLK] eq "NULL" || [$inst getGroup] ne "NULL"} {
+        continue
+      }
+      foreach prefix $prefixes {
+        if {[string first $prefix. [$inst getName]] == 0} {
+          [dict get $groups $edge] addInst $inst
+          incr count
+          break
+        }
+      }
+    }
+  }
+  puts "Ports: $count port and unit registers kept within $width um of the [join $sides { and }] edge"
+}

@@ -1,6 +1,6 @@
 # Hand-off views of both levels for chip integration, for the frozen build,
-# the arbitration change and release 1.1. Each output has a stamp, as in pnr.mk, and is
-# redone only when the content of its inputs changes.
+# the arbitration change and releases 1.1 and 1.2. Each output has a stamp,
+# as in pnr.mk, and is redone only when the content of its inputs changes.
 
 HANDOFF := build/handoff
 HANDOFF_CORNERS := ss tt ff
@@ -117,3 +117,13 @@ handoff-spare: $(HANDOFF_FILES_$(HANDOFF_SPARE))
 handoff-metal: $(HANDOFF_FILES_$(HANDOFF_METAL))
 	$(call check_views,$(HANDOFF_METAL),drv_stripe,$(METAL_STRIPE)/final.def)
 	$(call check_views,$(HANDOFF_METAL),drv_top,$(SPARE)/drv_top/final.def)
+
+# Release 1.2: the speed grade at both levels
+HANDOFF_GRADE := $(HANDOFF)/grade
+$(eval $(call handoff_level,$(HANDOFF_GRADE),drv_stripe,$(GRADE)/drv_stripe,$(GRADE)/drv_stripe/final.gds,$(GRADE_STRIPE_VIEWS),$(GRADE_STRIPE_SDC)))
+$(eval $(call handoff_level,$(HANDOFF_GRADE),drv_top,$(GRADE)/drv_top,$(GRADE)/drv_top/final.gds,$(GRADE_STRIPE_VIEWS),$(GRADE_TOP_SDC)))
+
+.PHONY: handoff-1.2
+handoff-1.2: $(HANDOFF_FILES_$(HANDOFF_GRADE))
+	$(call check_views,$(HANDOFF_GRADE),drv_stripe,$(GRADE)/drv_stripe/final.def)
+	$(call check_views,$(HANDOFF_GRADE),drv_top,$(GRADE)/drv_top/final.def)
