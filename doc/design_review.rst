@@ -164,3 +164,45 @@ part of the specification was reviewed again, against the requirements only.
      - The count of feed points depends on the M9 strap offset, which the specification did not give.
      - The specification gives the offset of every strap layer. The grid script sets them, so the 198 and 165 feed points are fixed.
      - ``flow/top/pdn.tcl``, ``make grid-drop``
+
+Speed grade review
+==================
+
+The plan of the 1.5 GHz speed grade (release 1.2) was checked against the
+requirements before its limits were fixed. The last column names the test or
+run that covers each fix in the grade's build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - G1
+     - high
+     - Port budgets scaled with the period (270 ps in, 297 ps out) let the first stage take 396.6 ps after the unchanged 300 ps input delay of the swath buffer controller, 30 ps over the cycle at chip level on every pixel input, and left the detector 33 ps short on every output.
+     - The grade keeps the specification's budgets in picoseconds, 300 ps in, 330 ps out and 2.2 ns on the ring. Only the partition's own budgets are derived again at 666.6 ps.
+     - the sdc and slack checks of ``drv_top-1500``; ``make grade-flat-timing``
+   * - G2
+     - high
+     - The bench checks that the readies rise at exactly edge 11 after reset, and the round-trip monitor counts from ``fit_start``. A pipelined reset fails every run, and a stage added before ``fit_start`` goes uncounted, so the round trip reads short. The window run, timed to the 1.1 RTL, could stop reaching its read-conflict state and still pass.
+     - The grade keeps the reset-to-ready edge and ``fit_start`` one cycle after the last accumulator update. Its new stages are in the top's solver, after ``fit_start``. The partition's unit window case runs on the grade's copy.
+     - every bench run of ``drv_top-1500``; ``make grade-round-trip``; ``make grade-unit-stripe`` (case ``window_wait``)
+   * - G3
+     - high
+     - The test patches of the arbitration change and the clip patch the unit benches, so a grade edit to those benches breaks a hunk, and with it the 1.0 change and the 1.1 metal build.
+     - The base unit benches stay byte-identical. The grade's RTL and constraint changes are patches of their own, applied after the clip's.
+     - CI's ``eco-src`` and ``metal-src`` steps; ``make signoff`` and ``make signoff-1.1``
+   * - G4
+     - medium
+     - The 3 mW SRAM figure is the 1.35 GHz estimate. At one access a cycle at 1.5 GHz it is 3.33 mW, so power, IR drop and the top's grid drop read 5.3 mW per partition low.
+     - The grade's limits give 3.34 mW per SRAM, scaled with the access rate and rounded up, and the grid-drop check reads them.
+     - the power and ir checks of both grade levels; ``make grade-grid-drop``
+   * - G5
+     - medium
+     - CI already takes 19 to 20 minutes, and each changed top's mutant check takes 17.5 of them in two proof processes that together reached 46 of 48 GB, so the grade top's mutants and a third pair of layouts do not fit beside them within 30 minutes.
+     - The grade top's mutants come from its whole sign-off run, as for the other changed tops. A CI trial with the grade's lanes measures each lane's time and peak memory before it lands.
+     - the CI trial's figures in the README

@@ -730,3 +730,98 @@ partition output leaves its pin by 250 ps after the partition's mean clock
 arrival, and an input may arrive up to 400 ps after it. The top's route between
 a column register and a partition pin then has 300 ps each way, leaving about
 95 ps for setup, uncertainty and OCV at the slow corner.
+
+Speed grade 1500
+================
+
+Release 1.2 is a faster bin of the block: the metal build's function (the
+arbitration change and the symmetric clip) with ``clk`` at 1.5 GHz, in the
+footprint of release 1.1 so that the chip can drop it in. The levels are
+``drv_stripe-1500`` and ``drv_top-1500``. Everything above holds for the grade
+except what this section states.
+
+Targets
+-------
+
+================================  ==============================================
+item                              grade
+================================  ==============================================
+main clock                        1.5 GHz (0.6666 ns, 666.6 ps in the SDC)
+ring clock, scan shift            200 MHz asynchronous, 100 MHz
+uncertainty                       25 ps setup, 10 ps hold
+corners                           SS 0.63 V 100 C with 5% OCV, hold also at FF
+pixel and detector inputs         300 ps after the block's clock
+outputs                           330 ps
+ring ports                        2.2 ns against ``ring_clk``
+clock insertion, skew             650 ps at most; 60 ps in a partition, 120 ps
+                                  across the block
+SLVT share                        at most 35% of cells at each level
+routing                           partitions to M6, the top to M7, M8 and M9
+                                  carry power
+static IR drop                    3% per rail, 1% in a partition and 2% above,
+                                  at 3.34 mW per SRAM
+shift round trip                  at most 40 cycles
+throughput                        at least 980 permille of min(8, 4 LANES),
+                                  LANES = 1
+outline                           31,718 um2 per partition, 147,031 um2 block
+utilization at start              63%, as for the other builds
+================================  ==============================================
+
+The port budgets stay in picoseconds, because the swath buffer controller and
+the detector do not get faster with the block. The SRAM power is the 3 mW
+estimate scaled with the access rate, one access a cycle, from 1.35 to 1.5 GHz
+and rounded up.
+
+Footprint
+---------
+
+The die, every signal pin's shape and the supply pins are read from the spare
+base's routed layouts, so the grade's ports, pins and outline equal those of
+release 1.1, and the sign-off ``frozen`` check compares them. The banks, the
+tables, the partitions' places, the 12 um channels and the supply grid come
+from the same scripts as in 1.1 and land in the same places. Both levels carry
+spare islands of the 1.1 mix on the 20 um pitch, so the grade can take a
+metal-only fix as release 1.1 did.
+
+Changes for the clock
+---------------------
+
+At the top, the weighted sums of the shift solver are added in two stages
+instead of one (stripes 0 to 2 and the rest, then the two parts), and the
+numerator's magnitude gets a register before the dividers load it, and the
+weight sum is split in two like the products. The two stages add two cycles
+to the solver. The detector's skid buffer and the shift output registers are
+placed in the east channel's mouth, within 60 um of their pins, because at
+666.6 ps a register 180 um from its pin misses the 330 ps output budget.
+
+The partition's RTL is the metal build's. The readies still rise at edge 11
+after reset and ``fit_start`` still follows the last accumulator update by one
+cycle, so the bench and its round-trip monitor see the grade as they see
+release 1.1.
+
+==============================================================  ======
+step                                                             cycles
+==============================================================  ======
+last accumulator update to the fit's start                       1
+peak fit: lane sum, covariances, peak, acceptance, divide        13
+partition output register, top column register                   2
+shift solver: input register, products, two sums, magnitude,     18
+divide, output
+top column register, partition input register                    2
+total, against 40                                                36
+==============================================================  ======
+
+On the workload the grade's round trip measures 33 cycles on every row
+(``make grade-round-trip``), two more than release 1.1.
+
+Partition budget at 1.5 GHz
+---------------------------
+
+The top's routes between a column register and a partition pin do not shrink
+with the period, so the partition keeps its budgets in picoseconds. An output
+leaves its pin by 250 ps after the partition's mean clock arrival, which is an
+output delay of 416.6 ps, and an input may arrive 400 ps after it. The top's
+route then has 300 ps from a partition output to a column register, which
+leaves 116.6 ps of the 666.6 ps cycle for setup, the 25 ps of uncertainty and
+OCV, and a column register's output has 400 ps to reach a partition pin. Flat timing checks both
+sides across the two levels.
