@@ -213,13 +213,13 @@ round-trip:
 # sources and the changed partitions' netlists come first; then the benches
 # run in two lanes beside the flow. Once the frozen layouts stand, the frozen
 # and changed builds' checks run in one lane, and once the spare base stands,
-# release 1.1 and the grade run in three more. The frozen top's bench runs
-# with mutants. The changed tops' mutants are left to their whole sign-off
-# runs, because each top's mutant check spends 14 minutes in two proof
-# processes of 10 to 11 GB, and two such checks side by side took the machine
-# to 46 of its 48 GB. Every step runs and prints its time and the peak memory
-# of its largest process, and the count of passed and failed steps ends the
-# log.
+# release 1.1's checks run in two more and the grade is laid out, to be
+# checked in two more. The frozen top's bench runs with mutants. The changed
+# tops' mutants are left to their whole sign-off runs, because each top's
+# mutant check spends 14 minutes in two proof processes of 10 to 11 GB, and
+# two such checks side by side took the machine to 46 of its 48 GB. Every
+# step runs and prints its time and the peak memory of its largest process,
+# and the count of passed and failed steps ends the log.
 CI_SOURCE_STEPS := eco-src eco-synth metal-src metal-synth grade-src grade-synth-stripe
 CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
 CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench metal-model-test metal-round-trip metal-unit-stripe \
@@ -229,8 +229,8 @@ CI_FLOW_STEPS := check-layout early check-floorplan equiv scan-shift four-state 
   eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv
 CI_SPARE_STEPS := spare-check-layout spare-check-floorplan spare-equiv \
   metal-layout metal-check-layout metal-masks metal-equiv
-CI_GRADE_STEPS := grade-layout grade-check-layout grade-check-floorplan grade-early grade-equiv
-CI_LANES := sources function eco-function layout flow spare-layout spare-early spare grade
+CI_GRADE_STEPS := grade-check-layout grade-check-floorplan grade-equiv
+CI_LANES := sources function eco-function layout flow spare-layout spare-early spare grade-layout grade-early grade
 
 ci:
 	@mkdir -p $(BUILD)/ci; \
@@ -254,7 +254,9 @@ ci:
 	  lane layout $(CI_LAYOUT_STEPS); \
 	  lane flow $(CI_FLOW_STEPS) & \
 	  { lane spare-layout spare-layout; \
-	    lane spare-early spare-early & lane spare $(CI_SPARE_STEPS) & lane grade $(CI_GRADE_STEPS) & wait; } & \
+	    lane spare-early spare-early & lane spare $(CI_SPARE_STEPS) & \
+	    { lane grade-layout grade-layout; lane grade-early grade-early & lane grade $(CI_GRADE_STEPS) & wait; } & \
+	    wait; } & \
 	  wait; \
 	} & wait; \
 	passed=0; failed=0; failures=""; \

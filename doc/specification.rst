@@ -790,9 +790,16 @@ At the top, the weighted sums of the shift solver are added in two stages
 instead of one (stripes 0 to 2 and the rest, then the two parts), and the
 numerator's magnitude gets a register before the dividers load it, and the
 weight sum is split in two like the products. The two stages add two cycles
-to the solver. The detector's skid buffer and the shift output registers are
-placed in the east channel's mouth, within 60 um of their pins, because at
-666.6 ps a register 180 um from its pin misses the 330 ps output budget.
+to the solver.
+
+The packer's output buffer keeps two entries, taken in turn, and a head
+register picks the entry that drives ``det_valid`` and ``det_data``. An
+entry's data loads whenever it is the tail and empty, so ``det_ready``, which
+arrives 300 ps into the cycle, reaches only the two full flags, the head
+pointer and the input's ready register. In the 1.1 skid buffer it reached the
+enables of all 128 output bits, which lie along the east channel, and missed
+by 102 ps at 666.6 ps. The detector sees the same beats in the same order,
+with the same stalls.
 
 The partition's RTL is the metal build's. The readies still rise at edge 11
 after reset and ``fit_start`` still follows the last accumulator update by one

@@ -1,3 +1,91 @@
+diff -ruN a/rtl/drv_out_pack.sv b/rtl/drv_out_pack.sv
+--- a/rtl/drv_out_pack.sv
++++ b/rtl/drv_out_pack.sv
+@@ -2,7 +2,9 @@
+ // Every partition's pairs land in a FIFO next to the pins, whose res_ready
+ // register drops while it has room for fewer than RES_CREDIT more pairs; this
+ // covers the registers on both sides of the boundary. A beat is formed only
+-// when all four FIFOs hold a pair and leaves through a two-entry skid buffer.
++// when all four FIFOs hold a pair and leaves through a two-entry buffer whose
++// head is picked by a register, so det_ready reaches only the buffer's flags
++// and pointer, never the enables of its 256 data bits.
+ module drv_out_pack
+   import drv_pkg::*;
+ (
+@@ -90,16 +92,62 @@
+       else $error("drv_out_pack: result FIFO overflow");
+   end
+ 
+-  drv_skid_buffer #(.WIDTH(128)) u_output (
+-    .clk       (clk),
+-    .rst_n     (rst_n),
+-    .enable    (1'b1),
+-    .in_valid  (&filled),
+-    .in_ready  (beat_ready),
+-    .in_data   (heads),
+-    .out_valid (det_valid),
+-    .out_ready (det_ready),
+-    .out_data  (det_data)
+-  );
++  // Output buffer: two entries taken in turn, head and tail pointers. An
++  // entry's data loads whenever it is the tail and empty, whatever in_valid
++  // says, so that no pin reaches the wide enables.
++  logic [1:0]         output_full;
++  logic [1:0]         output_full_next;
++  logic [127:0]       output_data [2];
++  logic               output_head;
++  logic               output_tail;
++  logic               pop;
++
++  assign pop = det_valid && det_ready;
++  assign det_valid = output_full[output_head];
++  assign det_data = output_data[output_head];
++
++  always_comb begin
++    output_full_next = output_full;
++    if (pop) begin
++      output_full_next[output_head] = 1'b0;
++    end
++    if (take) begin
++      output_full_next[output_tail] = 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      output_full <= '0;
++      output_head <= 1'b0;
++      output_tail <= 1'b0;
++      beat_ready <= 1'b0;
++    end else begin
++      output_full <= output_full_next;
++      output_head <= output_head ^ pop;
++      output_tail <= output_tail ^ take;
++      beat_ready <= output_full_next != 2'b11;
++    end
++  end
++
++  for (genvar entry = 0; entry < 2; entry++) begin : g_output
++    always_ff @(posedge clk) begin
++      if (output_tail == 1'(entry) && !output_full[entry]) begin
++        output_data[entry] <= heads;
++      end
++    end
++  end
++
++  // The state is random until the first reset, so checks wait for one.
++  logic output_reset_seen = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      output_reset_seen <= 1'b1;
++    end
++  end
++
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !output_reset_seen) !(take && output_full[output_tail]))
++    else $error("drv_out_pack: push into a full output buffer");
+ 
+ endmodule
 diff -ruN a/rtl/drv_shift_solver.sv b/rtl/drv_shift_solver.sv
 --- a/rtl/drv_shift_solver.sv
 +++ b/rtl/drv_shift_solver.sv

@@ -310,6 +310,87 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 31,717 and 147,031 um2 outlines
+   * - speed grade trial at 666.6 ps, metal RTL (``grade1500.rst``)
+     - drv_stripe-1500
+     - detailed placement
+     - -16.9
+     - -75.2
+     - n/a
+     - n/a
+     - n/a
+     - 81,576 cells synthesized
+   * - speed grade trial at 666.6 ps, metal RTL (``grade1500.rst``)
+     - drv_top-1500
+     - detailed placement, against the spare base's partition views
+     - -101.9
+     - -18,667
+     - n/a
+     - n/a
+     - n/a
+     - 30,187 cells synthesized
+   * - grade, solver sums cut, strips at both edges (``grade1500.rst``)
+     - drv_top-1500
+     - detailed placement
+     - -231.5
+     - -485
+     - n/a
+     - n/a
+     - n/a
+     - scan path to ``scan_out[0]``
+   * - grade, east strip 30 um (``grade1500.rst``)
+     - drv_top-1500
+     - global route, failed
+     - -25.8 (tree)
+     - n/a
+     - n/a
+     - 285 edges
+     - n/a
+     - n/a
+   * - grade, east strip 60 um (``grade1500.rst``)
+     - drv_top-1500
+     - global route, failed
+     - -7.7 (tree)
+     - n/a
+     - n/a
+     - 327 edges
+     - n/a
+     - n/a
+   * - grade, whole skid buffer in the strip (``grade1500.rst``)
+     - drv_top-1500
+     - global route, failed
+     - -26.3 (tree)
+     - n/a
+     - n/a
+     - 2,405 edges; 747 nets over 483 tracks
+     - n/a
+     - n/a
+   * - grade, strip with padded registers (``grade1500.rst``)
+     - drv_top-1500
+     - global route, failed
+     - -2.8 / -22.8 (tree)
+     - n/a
+     - n/a
+     - 2,466 / 413 edges
+     - n/a
+     - whole buffer / port registers
+   * - grade, metal RTL (``grade1500.rst``)
+     - drv_stripe-1500
+     - routed
+     - +0.8
+     - 0
+     - +9.6
+     - none
+     - 0
+     - SLVT 24.6%; utilization at start 64.9%
+   * - grade, output buffer with a head register (``grade1500.rst``)
+     - drv_top-1500
+     - routed
+     - +2.2
+     - 0
+     - +10.6
+     - none
+     - 0
+     - no strip
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

@@ -76,10 +76,9 @@ before the dividers load it. That adds two cycles to the solver (16 to 18,
 round trip 31 to 33), within the 40 cycles. The locked bench passes every
 run on it, with the workload at 998 permille.
 
-The detector's registers are kept within a strip at the east edge by a
-placement region (``flow/grade/top_global_place.tcl``). In the first try the
-strip was 30 um wide and also held the pixel side's port registers at the
-west edge:
+The detector's registers were first kept within a strip at the east edge by
+a placement region. In the first try the strip was 30 um wide and also held
+the pixel side's port registers at the west edge:
 
 ============================  ============  ============
 run                           placed WNS    placed TNS
@@ -90,22 +89,72 @@ east strip only, 30 um        +4.8          0
 ============================  ============  ============
 
 The -231.5 ps was a scan path: the chain's serpentine ended on a fenced
-register at the east edge, 400 um from ``scan_out[0]`` on the south edge, so
-the flop nearest the pin now goes last when edge strips are in use
-(``flow/common/scan.tcl``). The west strip cost the pixel side 21 ps, since it
+register at the east edge, 400 um from ``scan_out[0]`` on the south edge. A
+rule that put the flop nearest the pin last fixed it while strips were in
+use. The west strip cost the pixel side 21 ps, since it
 pulled the ready registers away from the data registers that the valid inputs
 enable, so the west side stays free. The weight sum (-22 ps) was split after
 this run.
 
 With the east strip at 30 um the top placed at +4.8 ps and reached -25.8 ps
-after the clock tree, but global routing overflowed at the strip's west end
-(x about 511 um, 285 gcell edges across the channel's height, usage 36 against
-24 tracks). At 60 um the tree stage read -7.7 ps and the overflow moved to the
-new west end (x about 487 um, 327 edges, each at most 7 over). The register
-count in the strip shows why: only the skid buffer's output entry is a port
-register, so its second entry stayed outside, and its data and the buffer's
-input crossed the strip's end side by side. The whole skid buffer
-(``u_pack.u_output``) now goes in the strip.
+after the clock tree, but global routing overflowed at the strip's west end.
+Four more runs tried to relieve that end; each decided the next:
+
+=====================================  =======  ========  ====================================
+strip                                  placed   tree      global route
+=====================================  =======  ========  ====================================
+30 um, port registers                  +4.8     -25.8     285 gcell edges over at x 511 um,
+                                                          usage 36 against 24 tracks
+60 um, port registers                  +18.2    -7.7      327 edges over at x 487 um, at most
+                                                          7 tracks each
+60 um, the whole skid buffer           -49.6    -26.3     2,405 edges over at x 475 to 490 um,
+                                                          most with no track left; 747 nets
+                                                          must cross x = 480.5 um, where the
+                                                          router counts 483 tracks
+60 um, whole buffer, padded            -3.0     -2.8      2,466 edges over at x 475 to 490 um
+60 um, port registers, padded          +1.0     -22.8     413 edges over at x 480 to 490 um
+=====================================  =======  ========  ====================================
+
+Padding gave each kept register half its width again on either side. A
+repeat of the whole-buffer run with placement driven by its congestion
+estimate placed every cell as before, so that setting was dropped.
+
+The router's message on the whole-buffer run names the cause. The channel between the east
+partitions is 11.868 um high, and a cut across it holds 483 tracks. Only the
+output entry of the skid buffer is a port register, so with the port
+registers in the strip, its second entry and the data that both entries load
+cross the strip's end side by side. With the whole buffer in the strip, the
+sixteen-to-one read multiplexers of the packer's FIFOs pile up against its
+end, partly inside it, and then their inputs cross. A strip at the pins
+cannot hold the buffer without one of these.
+
+So the detector's output buffer changed in the RTL instead
+(``eco/grade_rtl.patch``, ``drv_out_pack``). Its two entries are taken in
+turn, and a head register picks the one that drives ``det_valid`` and
+``det_data``. An entry's data loads whenever it is the tail and empty, so
+``det_ready`` reaches only the two full flags, the head pointer and the
+input's ready register, four flops, instead of the enables of 128 data bits.
+The values and order of the detector beats are unchanged: the locked bench
+passes every run with the same 33,324 cycles and 998 permille, and the
+packer's unit bench passes. The strip, its scan rule and the placement
+settings tried with it were dropped, so the top is placed by the spare
+base's scripts.
+
+============================  ========  ========  =============================
+stage                         WNS ps    TNS ps    note
+============================  ========  ========  =============================
+detail place                  -53.3               ``output_head`` to ``det_data``
+clock tree                    -3.2                ``scan_in[12]`` to stripe 2
+global route, before repair   -18.0               13 gcell edges over adjusted
+                                                  capacity, all with free tracks
+global route                  -4.9                ``scan_in[12]`` and ``[8]``
+routed, final                 +2.2      0         hold +10.6 ps, no router
+                                                  violations
+============================  ========  ========  =============================
+
+The two scan paths start at the south pins with 30% of the period counted
+from the block's mean arrival, and reach the partitions' chain heads, whose
+setup in the partition's view is 52 ps. Repair after routing met them.
 
 The partition
 =============

@@ -8,9 +8,6 @@ open_stage 6_scan
 if {$port_register_strip > 0} {
   fence_port_registers $port_register_strip
 }
-if {[info exists edge_register_width]} {
-  fence_edge_registers $edge_register_width $edge_register_sides $edge_register_units
-}
 
 # A first pass for wire length gives the locations that the chains follow
 set place_density 0.70

@@ -251,25 +251,6 @@ proc stitch_scan_chains {plan first_port} {
         set members [lreverse $members]
       }
 
-      # With port registers kept at an edge, the serpentine may end on one
-      # of them, far from a scan_out pin on the south edge, so the flop
-      # nearest the pin goes last.
-      if {[info exists ::edge_register_width]} {
-        set nearest 0
-        set best {}
-        for {set index 0} {$index < [llength $members]} {incr index} {
-          lassign [center [lindex $members $index]] x y
-          set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-          if {$best eq {} || $distance < $best} {
-            set best $distance
-            set nearest $index
-          }
-        }
-        set moved [lindex $members $nearest]
-        set members [lreplace $members $nearest $nearest]
-        lappend members $moved
-      }
-
       # a chain never ends on a synchronizer's first stage
       set end [expr {[llength $members] - 1}]
       for {set index $end} {$index > 0 && [is_first_stage [lindex $members $index]]} {incr index -1} {}

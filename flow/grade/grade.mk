@@ -57,7 +57,7 @@ VIEWS_grade/drv_top = $(GRADE_TOP_VIEWS)
 
 $(eval $(call pnr_level,grade/drv_stripe,stripe,$(GRADE)/src.done $(SPARE)/drv_stripe/final.def,flow/spare/stripe_floorplan.tcl,flow/spare/pins.tcl,$(SPARE_PLACE),OUTLINE_DEF=$(SPARE)/drv_stripe/final.def,flow/common/cts.tcl))
 $(eval $(call stripe_views,grade/drv_stripe))
-$(eval $(call pnr_level,grade/drv_top,top,$(call view_files,$(GRADE_TOP_VIEWS)) $(patsubst %/views,%/final.gds,$(GRADE_TOP_VIEWS)) $(SPARE)/drv_top/final.def,flow/top/floorplan.tcl,flow/spare/pins.tcl,flow/grade/top_global_place.tcl $(SPARE_PLACE),OUTLINE_DEF=$(SPARE)/drv_top/final.def,$(SPARE_TOP_CTS)))
+$(eval $(call pnr_level,grade/drv_top,top,$(call view_files,$(GRADE_TOP_VIEWS)) $(patsubst %/views,%/final.gds,$(GRADE_TOP_VIEWS)) $(SPARE)/drv_top/final.def,flow/top/floorplan.tcl,flow/spare/pins.tcl,$(SPARE_PLACE),OUTLINE_DEF=$(SPARE)/drv_top/final.def,$(SPARE_TOP_CTS)))
 
 grade-place: $(GRADE)/drv_stripe/place.def $(GRADE)/drv_top/place.def
 
