@@ -530,6 +530,48 @@ so every other layer of its GDS, and the whole top database, are the spare
 base's. Its views differ from the spare base's only in the partition's GDS,
 netlist, parasitics and timing models, and in the top's GDS.
 
+Speed grade 1500
+================
+
+Release 1.2 is a faster bin of the metal build: ``clk`` at 1.5 GHz
+(666.6 ps), the same function at the ports, the same footprint (outline,
+ports and every pin's shape, checked by the sign-off command's ``frozen``
+check against the spare base at the top), the same bank and table placement,
+channels, grid and bump pattern, and spare islands at both levels. It is not
+signed off yet (README, "Release 1.2"), and its views are not written yet;
+``make handoff-1.2`` will write them into ``build/handoff/grade`` with the
+names above.
+
+Port budgets at the block's pins stay in picoseconds: 300 ps of input delay
+on the pixel streams and ``det_ready``, 330 ps of output delay on the
+detector and shift outputs, 2.2 ns on the ring ports against ``ring_clk``,
+and 30% of the period on scan ports in functional mode. Inside, a partition
+output leaves its pin by 250 ps after the partition's mean clock arrival (an
+output delay of 416.6 ps at 666.6 ps) and an input may arrive 400 ps after
+it, as at 1.35 GHz. The detector stream sees one change of timing, not of
+behaviour. ``det_valid`` and ``det_data`` now come through a select behind
+the registers, which takes part of the 336 ps that the output budget leaves.
+
+The insertion figures from the grade's flat timing run (``make
+grade-flat-timing``, functional mode, late latencies with the 5% derate), on
+the build of commit ``31d8844``:
+
+============  ======  ============  =========  ===========  ==============
+clock         corner  least (ps)    most (ps)  skew, block  skew, one
+                                               (ps)         partition (ps)
+============  ======  ============  =========  ===========  ==============
+``clk``       SS      428.8         472.2      43.4         40.5
+``clk``       TT      322.5         361.1      38.6         31.2
+``clk``       FF      261.7         299.1      37.4         27.4
+``ring_clk``  SS      202.4         221.5      19.1         2.6
+``ring_clk``  TT      156.3         168.6      12.3         2.8
+``ring_clk``  FF      130.3         138.3      8.0          3.1
+============  ======  ============  =========  ===========  ==============
+
+The latest sink is about 40 ps earlier than in the spare base. The power at
+3.34 mW per SRAM comes with the grade's whole sign-off runs, which have not
+finished yet.
+
 Estimates
 =========
 

@@ -391,6 +391,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - no strip
+   * - grade flat timing (``grade1500.rst``)
+     - both grade levels
+     - flat timing at SS, TT and FF
+     - -11.9 (SS)
+     - -105.4
+     - +9.6
+     - n/a
+     - n/a
+     - top outputs shift_data and det_data
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

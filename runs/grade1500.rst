@@ -201,3 +201,49 @@ probe; 2,864, 2,880 and 2,896 meet it. In the partition's unit bench the
 window wait case likewise misses the state once its stand-in for the top
 answers two cycles later (``+solve=21``), and meets it again with a hold of
 2,873 cycles (``make grade-unit-stripe``).
+
+Checks on the routed grade
+==========================
+
+On the build of commit ``31d8844`` the project's own checks gave:
+
+==========================  ===================================================
+check                       result
+==========================  ===================================================
+``grade-check-layout``      both levels: no router violation, no unrouted net,
+                            no unconstrained endpoint, setup +0.8 and +2.2 ps
+``grade-check-floorplan``   every macro placed as in the spare base, channels
+                            11.868 um; utilization at start 64.9%, listed
+``grade-vt-share``          SLVT 24.6% and 17.9%
+``grade-equiv``             both routed netlists equal to the grade's RTL
+``grade-scan-shift``        4 and 18 chains shift
+``grade-four-state``        control outputs known after reset, RTL and
+                            netlist
+``grade-flat-timing``       SS functional setup -11.9 ps, TNS -105.4 ps; TT
+                            +59.7 ps, FF +101.3 ps; hold +9.6 ps at FF
+==========================  ===================================================
+
+The command's ``frozen`` check of ``drv_top-1500``, run alone, found no
+change of ports, pins or outline against the spare base.
+
+Flat timing misses on the top's outputs alone::
+
+    Startpoint: u_solver.shift_data[9]$_DFFE_PP_
+    Endpoint: shift_data[9] (output port clocked by clk)
+        436.3   clock network delay (propagated)
+        708.9 v load_slew8314/Y (BUFx3_ASAP7_75t_SL)
+        714.8   data arrival time
+       -330.0   output external delay
+        702.8   data required time
+        -11.9   slack (VIOLATED)
+
+The output budget counts from the block's mean arrival (378.8 ps at SS on
+the capture side), while the top's own registers clock at 429 to 445 ps, and
+the ``shift_data`` registers sit in the column, 270 um and three buffers from
+their pins. The same count leaves ``det_data`` 6 ps short behind the output
+buffer's head select. Moving the partitions' clocks later would pay for it
+out of the partitions' outputs into the column, which are the top's own
+worst paths (+2.2 ps). The next attempt is an output register for the shift
+stream at the east edge, whose data comes from the column a cycle earlier,
+and a strip for those 49 registers alone, which cross the channel as the
+outputs do now.
