@@ -66,7 +66,7 @@ grade-layout: $(foreach level,drv_stripe drv_top,$(foreach view,def v spef gds,$
 
 # The grade's bench: the locked bench with the metal build's run list, at 0.6666 ns
 .PHONY: grade-bench grade-mutants grade-round-trip grade-unit-stripe
-grade-bench: $(GRADE)/src.done $(GRADE_WINDOW)/drv_tb.sv
+grade-bench: $(GRADE)/src.done $(GRADE)/window/drv_tb.sv
 	$(SIGNOFF) run signoff/drv_stripe-1500.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_drv_stripe-1500
 	$(SIGNOFF) run signoff/drv_top-1500.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/bench_drv_top-1500
 
