@@ -247,3 +247,14 @@ worst paths (+2.2 ps). The next attempt is an output register for the shift
 stream at the east edge, whose data comes from the column a cycle earlier,
 and a strip for those 49 registers alone, which cross the channel as the
 outputs do now.
+
+Whole sign-off runs
+===================
+
+Two whole runs of ``drv_stripe-1500`` started beside the release 1.1 run,
+and the machine ran out of memory both times, once during the release
+run's spare top and once during its metal partition. The kernel ended the
+grade's run both times (the second had been given the higher score for it
+on purpose), so the release run went on. Every check that had finished passed: lock, size, placement, structure,
+grid, design, bench, macros, coverage, and in the first run crossings. Such
+runs need the machine to themselves; they come next, with ``drv_top-1500``.
