@@ -310,6 +310,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - 31,717 and 147,031 um2 outlines
+   * - release 1.1 again, ``make signoff-1.1`` alone from a clean checkout of ``efd0f29`` (``release.rst``)
+     - all four 1.1 levels
+     - sign-off: both partitions PASS, both tops OPEN on the listed mutants and IR items only; every recorded figure compared equal; own checks and hand-off pass
+     - +27.0 / +22.9 / +27.0 / +22.8
+     - 0
+     - +8.1 / +8.0 / +8.1 / +8.0
+     - none
+     - 0
+     - 31,717 and 147,031 um2 outlines
    * - speed grade trial at 666.6 ps, metal RTL (``grade1500.rst``)
      - drv_stripe-1500
      - detailed placement

@@ -250,3 +250,50 @@ top cells, cell area             41,192, 5,700.5      41,192, 5,700.5
 cells added, removed, moved      n/a                  0, 0, 0 (19 nets
                                                       rerouted)
 ===============================  ===================  ===================
+
+The target alone, from a clean checkout
+---------------------------------------
+
+The run above had CI before it in the same clone, and so found the metal
+build's synthesis (``build/metal/drv_stripe/synth.v``), which only CI's
+``metal-synth`` step made. ``make signoff-1.1`` alone, in a clean checkout of
+``e87baa0`` with an empty build folder and nothing run before it, was
+reported to end with these lines::
+
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/metal/drv_stripe/synth.v
+    SIGNOFF FAIL drv_stripe-metal (not signed off): 26 passed; failed: gatesim, size, equiv, record
+    signoff-1.1: failed: drv_stripe-metal drv_top-metal
+
+``drv_top-metal`` failed on ``levels`` only, since the partition's report
+said FAIL. Every sign-off target now depends on each build file that its
+levels' configurations name, includes followed (``scripts/config_files.py``),
+so ``make -n`` of those files in an empty build folder lists the metal
+synthesis, which ``spare-layout metal-layout`` of ``e87baa0`` did not.
+
+One ``make signoff-1.1`` from a clean checkout of commit ``efd0f29``, beside
+the lock, with an empty build folder and nothing run before it, and without
+``RECORD=1``, so that the figures were compared with ``signoff.csv``, built
+both releases' layouts from synthesis and ran every part. It started at 13:04
+UTC, shared the machine with the speed grade's layout runs, and ended after
+10,357 s (2 hours 53 minutes)::
+
+    SIGNOFF PASS drv_stripe-spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN drv_top-spare (not signed off): 29 passed; open: mutants, ir; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS drv_stripe-metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF OPEN drv_top-metal (not signed off): 28 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults
+    signoff-1.1: every part passed
+
+Each level has one check more than in the first run: ``record`` compared
+instead of writing, and passed at all four levels (23, 23, 24 and 24 items),
+so no recorded figure moved. The figures read from the four reports equal
+those of the table above: setup +27.0, +22.9, +27.0 and +22.8 ps, hold +8.1,
++8.0, +8.1 and +8.0 ps, 91,077 and 41,192 placed cells, 146.0 and 615.9 mW,
+IR 0.47% in the partitions and 5.91% and 5.73% at the tops, mutants 28 of 30
+and 19 of 20 in the partitions and 26 of 30 and 13 of 20 at the tops. The
+project's checks printed the figures of the first run again: flat timing
++11.2 and +11.1 ps at SS and +8.0 ps of hold at FF, insertion 511.5 ps at
+most, SLVT 19.5% and 15.2%, utilization 63.3%, scan shift of 4 and 18
+chains, round trip 31 cycles, grid drop 0.967% and 1.210%, and only M1 to M6
+and V1 to V5 changed by the metal build. ``make handoff-1.1`` wrote and
+checked both builds' views.
