@@ -568,9 +568,10 @@ clock         corner  least (ps)    most (ps)  skew, block  skew, one
 ``ring_clk``  FF      130.3         138.3      8.0          3.1
 ============  ======  ============  =========  ===========  ==============
 
-The latest sink is about 40 ps earlier than in the spare base. The power at
-3.34 mW per SRAM comes with the grade's whole sign-off runs, which have not
-finished yet.
+The latest sink is about 40 ps earlier than in the spare base. The one
+whole sign-off run of the grade's partition so far gave 162.7 mW for each
+partition at 3.34 mW per SRAM (146.0 mW in release 1.1) and an IR drop of
+0.54% inside it; the top's power and drop come with its whole run.
 
 Estimates
 =========

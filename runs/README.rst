@@ -400,6 +400,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - no strip
+   * - grade partition, whole sign-off run (``grade1500.rst``)
+     - drv_stripe-1500
+     - sign-off: FAIL on slack and record, 28 checks pass
+     - -8.2
+     - -98.6
+     - +9.5
+     - none
+     - 0
+     - IR 0.54%, 162.7 mW
    * - grade flat timing (``grade1500.rst``)
      - both grade levels
      - flat timing at SS, TT and FF

@@ -257,4 +257,28 @@ run's spare top and once during its metal partition. The kernel ended the
 grade's run both times (the second had been given the higher score for it
 on purpose), so the release run went on. Every check that had finished passed: lock, size, placement, structure,
 grid, design, bench, macros, coverage, and in the first run crossings. Such
-runs need the machine to themselves; they come next, with ``drv_top-1500``.
+runs need the machine to themselves.
+
+A third run of ``drv_stripe-1500``, alone on the machine on the build of
+commit ``31d8844``, finished in 1,701 s::
+
+    FAIL  slack        35 of 36 items passed, 425 s
+            fail setup/func/SS: -0.008238 ns (at least 0), wr_data[16] to word_data[16]$_DFF_P_/D; 30 of 34520 endpoints miss, by 0.09863 ns in all
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for drv_stripe-1500: run once with --record, and commit it
+    SIGNOFF FAIL drv_stripe-1500 (not signed off): 28 passed; failed: slack, record; not applicable: antenna, rebuilt, levels, faults
+
+Every other check passed: frozen (no change of ports, pins or outline
+against the spare base), equivalence, DRC, LVS, routing, clocks, electrical,
+IR drop 0.54% against 1%, power 162.7 mW at 3.34 mW per SRAM, mutants 28 of
+30 and 19 of 20 in control logic, coverage and the bench. ``record`` has no
+row yet, since only the release run writes one.
+
+The slack miss is on the partition's inputs alone. The sign-off command
+counts the 400 ps input delay from its mean clock arrival, 284 ps at SS,
+while the ``word_data`` port registers clock at 238 ps, 46 ps early, and the
+input buffer and two inverters take 166 ps; TT setup and every hold pass.
+The flow's own extraction read +0.8 ps on the same layout. The fix is at
+its cause: a clock leaf for those port registers nearer the mean arrival,
+or a shorter input path. It is listed in
+``signoff/pending`` until then. ``drv_top-1500`` has not run whole yet.
