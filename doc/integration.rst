@@ -571,7 +571,9 @@ clock         corner  least (ps)    most (ps)  skew, block  skew, one
 The latest sink is about 40 ps earlier than in the spare base. The one
 whole sign-off run of the grade's partition so far gave 162.7 mW for each
 partition at 3.34 mW per SRAM (146.0 mW in release 1.1) and an IR drop of
-0.54% inside it; the top's power and drop come with its whole run.
+0.54% inside it. The top's first whole run gave 687.3 mW for the block, and
+the top's grid drop (``make grade-grid-drop``) 1.073% on VDD and 1.349% on
+VSS, 1.892% with the partition's share.
 
 Estimates
 =========

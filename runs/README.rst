@@ -409,6 +409,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - IR 0.54%, 162.7 mW
+   * - grade top, whole sign-off run (``grade1500.rst``)
+     - drv_top-1500
+     - sign-off: FAIL on mutants (bench does not build), ir, levels and record, 27 checks pass
+     - +8.0
+     - 0
+     - +10.2
+     - none
+     - 0
+     - 687.3 mW; grid drop 1.073% and 1.349%
    * - grade flat timing (``grade1500.rst``)
      - both grade levels
      - flat timing at SS, TT and FF

@@ -281,4 +281,28 @@ input buffer and two inverters take 166 ps; TT setup and every hold pass.
 The flow's own extraction read +0.8 ps on the same layout. The fix is at
 its cause: a clock leaf for those port registers nearer the mean arrival,
 or a shorter input path. It is listed in
-``signoff/pending`` until then. ``drv_top-1500`` has not run whole yet.
+``signoff/pending`` until then.
+
+The first whole run of ``drv_top-1500`` followed, alone on the machine::
+
+    FAIL  ir           0 of 2 items passed, 881 s
+            fail drop/VDD: 6.5856 % (at most 2), 46.1 mV at u_stripe0 (123.453, 65.196)
+            fail drop/VSS: 6.39 % (at most 2), 44.7 mV at u_stripe2 (418.815, 206.124)
+    ERROR mutants      0 of 1 items passed, 906 s
+            error run: the bench does not build: %Error: build/grade/window/drv_tb.sv:809:31: Can't find definition of 'u_stripe1' in dotted scope/variable: 'dut.u_stripe1'
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail drv_stripe: build/signoff/drv_stripe-1500/report.json says FAIL
+    SIGNOFF FAIL drv_top-1500 (not signed off): 27 passed; failed: mutants, ir, levels, record; not applicable: antenna, rebuilt, faults
+
+The IR item is the command's one-node model of each partition again (the
+``tool:`` row of every top), now with 162.7 mW per partition. The mutant
+check is a fault of the grade window case: its probe names signals inside
+stripe 1, and the command's mutant build flattens the top with its
+partitions into one module, so the bench did not build and no mutant ran.
+The probe has to move to a check of its own, outside the extra bench. ``levels``
+fails because the partition's run failed, and ``record`` has no row yet.
+Setup and hold at every corner passed (+8.0 and +10.2 ps), with DRC, LVS,
+``frozen``, equivalence, the bench and coverage, and the top drew 687.3 mW.
+``make grade-grid-drop``, which stands in for the IR item with the power of
+both runs, read 1.073% on VDD and 1.349% on VSS against 2%, and 1.892% with
+the partition's 0.543% against 3% in all.
