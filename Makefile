@@ -223,7 +223,7 @@ round-trip:
 CI_SOURCE_STEPS := eco-src eco-synth metal-src metal-synth grade-src grade-synth-stripe
 CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
 CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench metal-model-test metal-round-trip metal-unit-stripe \
-  metal-bench grade-round-trip grade-unit-stripe grade-bench
+  metal-bench grade-round-trip grade-unit-stripe grade-bench grade-window-probe
 CI_LAYOUT_STEPS := synth layout
 CI_FLOW_STEPS := check-layout early check-floorplan equiv scan-shift four-state \
   eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv

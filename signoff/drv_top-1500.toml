@@ -39,7 +39,8 @@ files = ["build/grade/src/tb/drv_tb.sv"]
 plusargs = ["+test=window +cases=build/grade/src/tests/cases"]
 
 # The grade's window case: the same run with the stall set for the grade's
-# solver, which checks that stripe 1's resampler meets the read conflict
+# solver. make grade-window-probe shows on a copy of it that stripe 1's
+# resampler meets the read conflict.
 [[extra_bench]]
 top = "drv_tb"
 files = ["build/grade/window/drv_tb.sv"]

@@ -83,10 +83,12 @@ grade-unit-stripe: $(GRADE)/src.done
 	sh tools/run_unit_stripe.sh both $(GRADE_SRC) $(BUILD)/unit_stripe_grade "$(METAL_UNIT_CASE)" "$(GRADE_UNIT_CASE)"
 
 # The grade's window case: the bench's window run in a copy of its own, with
-# the stall set for the grade's solver and a check that stripe 1's
-# resampler meets the read conflict. drv_top-1500 runs it beside the window
-# run of the metal build.
+# the stall set for the grade's solver. drv_top-1500 runs it beside the
+# window run of the metal build. A second copy adds a probe of stripe 1's
+# read-conflict state. Its names reach inside a partition, which the mutant
+# build flattens, so it runs as a check of its own (grade-window-probe).
 GRADE_WINDOW := $(GRADE)/window
+GRADE_WINDOW_PROBE := $(GRADE)/window_probe
 $(GRADE_WINDOW)/drv_tb.hash: $(GRADE)/src.done FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ eco/grade_window.patch $(GRADE_SRC)/tb/drv_tb.sv
@@ -96,6 +98,20 @@ $(GRADE_WINDOW)/drv_tb.sv: $(GRADE_WINDOW)/drv_tb.hash
 	patch -p1 -s -d $(@D) < eco/grade_window.patch
 	mv $(@D)/tb/drv_tb.sv $@
 	rmdir $(@D)/tb
+
+$(GRADE_WINDOW_PROBE)/drv_tb.hash: $(GRADE_WINDOW)/drv_tb.sv FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ eco/grade_window_probe.patch $(GRADE_WINDOW)/drv_tb.sv
+$(GRADE_WINDOW_PROBE)/drv_tb.sv: $(GRADE_WINDOW_PROBE)/drv_tb.hash
+	rm -rf $(@D)/tb && mkdir -p $(@D)/tb
+	cp $(GRADE_WINDOW)/drv_tb.sv $(@D)/tb/drv_tb.sv
+	patch -p1 -s -d $(@D) < eco/grade_window_probe.patch
+	mv $(@D)/tb/drv_tb.sv $@
+	rmdir $(@D)/tb
+
+.PHONY: grade-window-probe
+grade-window-probe: $(GRADE_WINDOW_PROBE)/drv_tb.sv
+	bash tools/run_window_probe.sh $(GRADE_WINDOW_PROBE)/sim $< $(GRADE_SRC)/tests/cases $(GRADE)/design.json
 
 # One level after the other: a top's mutant check alone takes two proof
 # processes of 10 to 11 GB.
@@ -111,7 +127,7 @@ BLACKBOX_grade/drv_top = $(BLACKBOX_drv_top)
 STAGES_grade/drv_top = $(GRADE)/drv_top/synth_stages
 
 GRADE_CHECKS := grade-flat-timing grade-vt-share grade-check-floorplan grade-scan-shift grade-four-state \
-  grade-round-trip grade-grid-drop
+  grade-round-trip grade-grid-drop grade-window-probe
 .PHONY: grade-early grade-equiv grade-check-layout $(GRADE_CHECKS)
 
 grade-early: $(GRADE)/drv_stripe/place.def $(GRADE)/drv_top/place.def
