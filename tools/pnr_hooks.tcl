@@ -1,11 +1,14 @@
 # laypnr's own steps, called from the layout stages by run_hook
 
 # After detailed routing: mend the router's markers, then repair setup and
-# hold on extracted wires, rerouting what changes.
+# hold on extracted wires, rerouting what changes. A level's routing script
+# may keep a setup margin (route_setup_margin).
 proc hook_post_route {} {
   global platform results hold_margin top_layer
+  set setup_margin [expr {[info exists ::route_setup_margin] ? $::route_setup_margin : 0}]
   finish_route
   repair_routed_timing -rounds 3 \
+    -setup_margin $setup_margin \
     -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
