@@ -44,7 +44,8 @@ STRIPE_VIEW_FILES := $(call view_files,$(STRIPE_VIEWS))
 
 # Stages of one level: build, folder under flow/, inputs of the floorplan,
 # floorplan script, pin script, global placement scripts, environment of
-# the floorplan and pin stages, clock tree scripts
+# the floorplan and pin stages, clock tree scripts, and detailed routing
+# scripts where they are not the common one
 define pnr_level
 $(call stage_rule,$(1),$(2),1_floorplan,,$(4) flow/common/scan.tcl,$$(NETLIST_$(1)) $(3),$(7))
 $(call stage_rule,$(1),$(2),2_macros,1_floorplan,flow/$(2)/macros.tcl)
@@ -56,7 +57,7 @@ $(call stage_rule,$(1),$(2),7_global_place,6_scan,$(6) flow/common/scan.tcl flow
 $(call stage_rule,$(1),$(2),8_detail_place,7_global_place,flow/common/detail_place.tcl)
 $(call stage_rule,$(1),$(2),9_cts,8_detail_place,$(8))
 $(call stage_rule,$(1),$(2),10_global_route,9_cts,flow/common/global_route.tcl)
-$(call stage_rule,$(1),$(2),11_detail_route,10_global_route,flow/common/detail_route.tcl)
+$(call stage_rule,$(1),$(2),11_detail_route,10_global_route,$(or $(9),flow/common/detail_route.tcl))
 $(call stage_rule,$(1),$(2),12_final,11_detail_route,flow/common/final.tcl)
 
 build/$(1)/place.def: build/$(1)/8_detail_place.odb

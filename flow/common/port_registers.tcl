@@ -1,5 +1,16 @@
 # Port registers in a strip along the pin edge
 
+# Pins of a net as the strip counts them. Releases 1.0 and 1.1 counted the
+# instance pins alone, which leaves out an input's own port, so their strips
+# hold output registers only. The speed grade sets count_port_pins.
+proc strip_net_pins {net} {
+  set pins [llength [$net getITerms]]
+  if {[info exists ::count_port_pins]} {
+    incr pins [llength [$net getBTerms]]
+  }
+  return $pins
+}
+
 # Register behind a pin: the flop whose output drives an output port, or
 # whose data input an input port reaches, through buffers and inverters.
 proc port_register {net way} {
@@ -17,10 +28,10 @@ proc port_register {net way} {
           set next [[$inst findITerm A] getNet]
         }
       } elseif {$way eq "input" && ![$iterm isOutputSignal]} {
-        if {$pin eq "D" && [$inst findITerm CLK] ne "NULL" && [llength [$net getITerms]] == 2} {
+        if {$pin eq "D" && [$inst findITerm CLK] ne "NULL" && [strip_net_pins $net] == 2} {
           return $inst
         }
-        if {[regexp {^(BUF|INV|HB)} $master] && [llength [$net getITerms]] == 2} {
+        if {[regexp {^(BUF|INV|HB)} $master] && [strip_net_pins $net] == 2} {
           set next [[$inst findITerm Y] getNet]
         }
       }

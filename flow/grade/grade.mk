@@ -48,6 +48,8 @@ grade-synth: $(GRADE)/drv_stripe/synth.v $(GRADE)/drv_top/synth.v
 grade-synth-stripe: $(GRADE)/drv_stripe/synth.v
 
 # layout of both levels, with the spare base's floorplan, pin and island steps
+GRADE_STRIPE_PLACE := flow/grade/global_place.tcl $(SPARE_PLACE)
+GRADE_TOP_ROUTE := flow/grade/detail_route.tcl flow/common/detail_route.tcl
 NETLIST_grade/drv_stripe = $(GRADE)/drv_stripe/synth.v
 SDC_grade/drv_stripe = $(GRADE_STRIPE_SDC)
 VIEWS_grade/drv_stripe = $(GRADE_STRIPE_VIEWS)
@@ -55,9 +57,9 @@ NETLIST_grade/drv_top = $(GRADE)/drv_top/synth.v
 SDC_grade/drv_top = $(GRADE_TOP_SDC)
 VIEWS_grade/drv_top = $(GRADE_TOP_VIEWS)
 
-$(eval $(call pnr_level,grade/drv_stripe,stripe,$(GRADE)/src.done $(SPARE)/drv_stripe/final.def,flow/spare/stripe_floorplan.tcl,flow/spare/pins.tcl,$(SPARE_PLACE),OUTLINE_DEF=$(SPARE)/drv_stripe/final.def,flow/common/cts.tcl))
+$(eval $(call pnr_level,grade/drv_stripe,stripe,$(GRADE)/src.done $(SPARE)/drv_stripe/final.def,flow/spare/stripe_floorplan.tcl,flow/spare/pins.tcl,$(GRADE_STRIPE_PLACE),OUTLINE_DEF=$(SPARE)/drv_stripe/final.def,flow/common/cts.tcl))
 $(eval $(call stripe_views,grade/drv_stripe))
-$(eval $(call pnr_level,grade/drv_top,top,$(call view_files,$(GRADE_TOP_VIEWS)) $(patsubst %/views,%/final.gds,$(GRADE_TOP_VIEWS)) $(SPARE)/drv_top/final.def,flow/top/floorplan.tcl,flow/spare/pins.tcl,$(SPARE_PLACE),OUTLINE_DEF=$(SPARE)/drv_top/final.def,$(SPARE_TOP_CTS)))
+$(eval $(call pnr_level,grade/drv_top,top,$(call view_files,$(GRADE_TOP_VIEWS)) $(patsubst %/views,%/final.gds,$(GRADE_TOP_VIEWS)) $(SPARE)/drv_top/final.def,flow/top/floorplan.tcl,flow/spare/pins.tcl,$(SPARE_PLACE),OUTLINE_DEF=$(SPARE)/drv_top/final.def,$(SPARE_TOP_CTS),$(GRADE_TOP_ROUTE)))
 
 grade-place: $(GRADE)/drv_stripe/place.def $(GRADE)/drv_top/place.def
 
