@@ -12,7 +12,7 @@ diff -ruN a/rtl/drv_out_pack.sv b/rtl/drv_out_pack.sv
  module drv_out_pack
    import drv_pkg::*;
  (
-@@ -90,16 +92,62 @@
+@@ -90,16 +92,75 @@
        else $error("drv_out_pack: result FIFO overflow");
    end
  
@@ -29,17 +29,26 @@ diff -ruN a/rtl/drv_out_pack.sv b/rtl/drv_out_pack.sv
 -  );
 +  // Output buffer: two entries taken in turn, head and tail pointers. An
 +  // entry's data loads whenever it is the tail and empty, whatever in_valid
-+  // says, so that no pin reaches the wide enables.
++  // says, so that no pin reaches the wide enables. The head is kept in eight
++  // more registers, each selecting 16 data bits, so that the select of the
++  // det_data pins is not one net spread along the whole channel.
++  localparam int SELECT_COPIES = 8;
++  localparam int SELECT_BITS = 128 / SELECT_COPIES;
++
 +  logic [1:0]         output_full;
 +  logic [1:0]         output_full_next;
 +  logic [127:0]       output_data [2];
 +  logic               output_head;
 +  logic               output_tail;
++  logic [SELECT_COPIES-1:0] output_select;
 +  logic               pop;
 +
 +  assign pop = det_valid && det_ready;
 +  assign det_valid = output_full[output_head];
-+  assign det_data = output_data[output_head];
++
++  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
++    assign det_data[SELECT_BITS*copy +: SELECT_BITS] = output_data[output_select[copy]][SELECT_BITS*copy +: SELECT_BITS];
++  end
 +
 +  always_comb begin
 +    output_full_next = output_full;
@@ -55,11 +64,13 @@ diff -ruN a/rtl/drv_out_pack.sv b/rtl/drv_out_pack.sv
 +    if (!rst_n) begin
 +      output_full <= '0;
 +      output_head <= 1'b0;
++      output_select <= '0;
 +      output_tail <= 1'b0;
 +      beat_ready <= 1'b0;
 +    end else begin
 +      output_full <= output_full_next;
 +      output_head <= output_head ^ pop;
++      output_select <= output_select ^ {SELECT_COPIES{pop}};
 +      output_tail <= output_tail ^ take;
 +      beat_ready <= output_full_next != 2'b11;
 +    end
@@ -82,6 +93,8 @@ diff -ruN a/rtl/drv_out_pack.sv b/rtl/drv_out_pack.sv
 +    end
 +  end
 +
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !output_reset_seen) output_select == {SELECT_COPIES{output_head}})
++    else $error("drv_out_pack: a copy of the output head differs from it");
 +  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !output_reset_seen) !(take && output_full[output_tail]))
 +    else $error("drv_out_pack: push into a full output buffer");
  
@@ -288,3 +301,45 @@ diff -ruN a/rtl/drv_shift_solver.sv b/rtl/drv_shift_solver.sv
      else $error("drv_shift_solver: peaks of a row while the previous one is solved");
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(advance && peak_valid != '0))
      else $error("drv_shift_solver: peaks of the next row while this one is issued");
+diff -ruN a/rtl/drv_top.sv b/rtl/drv_top.sv
+--- a/rtl/drv_top.sv
++++ b/rtl/drv_top.sv
+@@ -200,6 +200,8 @@
+   logic [STRIPES-1:0][CENTER_DATA_BITS-1:0] solve_center_data;
+   logic [STRIPES-1:0]                       solve_shift_valid;
+   logic [STRIPES-1:0][SHIFT_BITS-1:0]       solve_shift_data;
++  logic                                     solved_valid;
++  logic [SHIFT_BITS-1:0]                    solved_data;
+ 
+   drv_shift_solver u_solver (
+     .clk                (clk),
+@@ -221,10 +223,27 @@
+     .solve_center_data  (solve_center_data),
+     .solve_shift_valid  (solve_shift_valid),
+     .solve_shift_data   (solve_shift_data),
+-    .shift_valid        (shift_valid),
+-    .shift_data         (shift_data)
++    .shift_valid        (solved_valid),
++    .shift_data         (solved_data)
+   );
+ 
++  // Shift outputs, a cycle after the solver. The solver sits in the column,
++  // 250 um from the east pins, which is too far for the output budget, so
++  // these registers are placed at the pins.
++  always_ff @(posedge clk) begin
++    if (!rst_n_clk) begin
++      shift_valid <= 1'b0;
++    end else begin
++      shift_valid <= solved_valid;
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (solved_valid) begin
++      shift_data <= solved_data;
++    end
++  end
++
+   // output packer
+   logic [STRIPES-1:0]       res_valid;
+   logic [STRIPES-1:0]       res_ready;

@@ -69,8 +69,10 @@ if {$unannotated > 0.01 * $cell_count} {
 
 # Constraints
 # With the tree built, the SDC counts port budgets from the mean arrival of
-# the whole block's registers.
+# the whole block's registers. flat_timing tells the top's constraints that
+# this mean is the block's own.
 set ::clock_tree_built 1
+set ::flat_timing 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
