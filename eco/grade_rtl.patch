@@ -323,9 +323,9 @@ diff -ruN a/rtl/drv_top.sv b/rtl/drv_top.sv
 +    .shift_data         (solved_data)
    );
  
-+  // Shift outputs, a cycle after the solver. The solver sits in the column,
-+  // 250 um from the east pins, which is too far for the output budget, so
-+  // these registers are placed at the pins.
++  // Shift outputs, a cycle after the solver. Kept at the east pins, they
++  // crowded the channel mouth that the detector outputs need, so the placer
++  // leaves them beside the solver.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n_clk) begin
 +      shift_valid <= 1'b0;
