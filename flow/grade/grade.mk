@@ -189,3 +189,14 @@ signoff-1.2: spare-layout grade-layout $$(call config_files,$$(GRADE_LEVELS))
 .PHONY: grade-unit-top
 grade-unit-top: $(GRADE)/src.done
 	sh tools/run_unit_top.sh --root $(GRADE_SRC) $(BUILD)/unit_top_grade
+
+# Pictures of the grade, by scripts/layout_picture.py
+GRADE_PICTURES := doc/images/drv_stripe_grade_layout.png doc/images/drv_top_grade_layout.png
+doc/images/drv_stripe_grade_layout.png: $(GRADE)/drv_stripe/final.def scripts/layout_picture.py
+	scripts/layout_picture.py $< $@ --legend --mark 1 --spares
+doc/images/drv_top_grade_layout.png: $(GRADE)/drv_top/final.def scripts/layout_picture.py $(GRADE_STRIPE_VIEWS)/drv_stripe.lef
+	scripts/layout_picture.py $< $@ --lef $(GRADE_STRIPE_VIEWS)/drv_stripe.lef --straps M8 M9 \
+	  $(foreach stripe,0 1 2 3,--stripe u_stripe$(stripe)) --legend --width 2400 --spares
+
+.PHONY: layout-pictures-1.2
+layout-pictures-1.2: $(GRADE_PICTURES)
