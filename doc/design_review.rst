@@ -190,7 +190,7 @@ run that covers each fix in the grade's build.
      - high
      - The bench checks that the readies rise at exactly edge 11 after reset, and the round-trip monitor counts from ``fit_start``. A pipelined reset fails every run, and a stage added before ``fit_start`` goes uncounted, so the round trip reads short. The window run, timed to the 1.1 RTL, could stop reaching its read-conflict state and still pass.
      - The grade keeps the reset-to-ready edge and ``fit_start`` one cycle after the last accumulator update. Its new stages are in the top's solver, after ``fit_start``. The partition's unit window case runs on the grade's copy.
-     - every bench run of ``drv_top-1500``; ``make grade-round-trip``; ``make grade-unit-stripe`` (case ``window_wait``)
+     - every bench run of ``drv_top-1500``; ``make grade-round-trip``; ``make grade-unit-stripe`` (case ``window_wait``); ``make grade-window-probe``, which shows on a copy of the grade window case that the read-conflict state is reached
    * - G3
      - high
      - The test patches of the arbitration change and the clip patch the unit benches, so a grade edit to those benches breaks a hunk, and with it the 1.0 change and the 1.1 metal build.

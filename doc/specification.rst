@@ -798,8 +798,26 @@ entry's data loads whenever it is the tail and empty, so ``det_ready``, which
 arrives 300 ps into the cycle, reaches only the two full flags, the head
 pointer and the input's ready register. In the 1.1 skid buffer it reached the
 enables of all 128 output bits, which lie along the east channel, and missed
-by 102 ps at 666.6 ps. The detector sees the same beats in the same order,
-with the same stalls.
+by 102 ps at 666.6 ps. The head is kept in eight more registers, each of which
+selects 16 bits of ``det_data``, so that no select net spans the whole
+channel. The detector sees the same beats in the same order, with the same
+stalls.
+
+The shift outputs are registered once more after the solver, so
+``shift_valid`` rises one cycle later than in release 1.1. The values and the
+order of the shifts are unchanged, and the partitions' own copy of each shift
+(``solve_shift_valid``) keeps its timing, so the round trip does not change.
+
+The detector counts its 330 ps from the block's mean clock arrival, which the
+partitions' registers set, and the top's own registers clock about 60 ps
+after that mean at SS. The top's constraints therefore give the detector and
+shift outputs 390 ps of output delay in the top's own view, where the mean
+is that of the top's registers. Flat timing across both levels counts from
+the block's mean with the plain 330 ps.
+
+In the partition, the registers behind the input pins are kept in the 12 um
+strip at the pin edge with the output registers, as the releases before
+meant to do, so their wires to the pins are short.
 
 The partition's RTL is the metal build's. The readies still rise at edge 11
 after reset and ``fit_start`` still follows the last accumulator update by one

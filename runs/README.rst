@@ -427,6 +427,60 @@ sign-off command's. DRC is the router's count of violations left.
      - n/a
      - n/a
      - top outputs shift_data and det_data
+   * - grade, input registers in the pin strip (``grade1500.rst``)
+     - drv_stripe-1500
+     - routed; sign-off ``--only slack,clocks,electrical`` passes
+     - +21.3 (sign-off +21.5)
+     - 0
+     - +8.3 (sign-off +3.6)
+     - none
+     - 0
+     - 559 registers in the strip
+   * - grade, head copies, shift stage, outputs 60 ps tighter in the top's view (``grade1500.rst``)
+     - drv_top-1500
+     - routed; sign-off ``--only slack`` fails by 0.4 ps on one input
+     - +3.1 (sign-off -0.4)
+     - 0
+     - +10.5
+     - none
+     - 0
+     - flat SS +1.4
+   * - the same, 15 ps margin in the repair after global routing (``grade1500.rst``)
+     - drv_top-1500
+     - routed; sign-off ``--only slack`` fails on three inputs
+     - +0.5 (sign-off -8.7)
+     - 0
+     - +10.5
+     - none
+     - 0
+     - dropped
+   * - the same, 10 ps margin in the repair after detailed routing (``grade1500.rst``)
+     - drv_top-1500
+     - routed; sign-off ``--only slack`` passes; build of ``7ef5096``
+     - +4.4 (sign-off +5.0)
+     - 0
+     - +10.5 (sign-off +10.3)
+     - none
+     - 0
+     - flat SS +4.9, FF hold +10.0
+   * - the same without the shift stage (``grade1500.rst``)
+     - drv_top-1500
+     - routed
+     - -15.4
+     - -305.0
+     - +9.8
+     - none
+     - n/a
+     - ``det_data`` paths; dropped
+   * - the same with the shift stage held at the east pins (``grade1500.rst``)
+     - drv_top-1500
+     - routed
+     - -37.0
+     - -1,251.9
+     - n/a
+     - none
+     - n/a
+     - ``det_data`` paths; dropped
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

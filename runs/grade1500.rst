@@ -306,3 +306,122 @@ Setup and hold at every corner passed (+8.0 and +10.2 ps), with DRC, LVS,
 ``make grade-grid-drop``, which stands in for the IR item with the power of
 both runs, read 1.073% on VDD and 1.349% on VSS against 2%, and 1.892% with
 the partition's 0.543% against 3% in all.
+
+Second round: the partition's inputs and the top's outputs
+==========================================================
+
+The partition's input miss
+--------------------------
+
+The pin strip of the partition was meant to hold every register behind a
+pin, but it held only the 188 output registers. The search for the register
+behind an input counted the instance pins on the port's own net, which leaves
+out the port, so it never matched. The ``wr_data`` registers were therefore
+placed by wire length alone, some far from their pins::
+
+    word_data[32]   register at x 80.7 um, its pin at x 245.7 um
+        rebuffer23000/Y (BUFx2_ASAP7_75t_R)   96.0 ps on the 165 um wire
+        setup +2.2 ps in the flow, the worst input paths -8.2 ps in sign-off
+
+The registers that did sit near their pins paid for hold instead. At FF the
+``word_data`` registers clock 41 ps after the mean arrival that the input's
+``-min 0`` counts from (at SS they clock 34 ps before it), so hold repair put
+five BUFx2 on each such input, 145 ps at SS.
+
+For the grade the strip now counts the port as a pin of its net
+(``count_port_pins``, set by ``flow/grade/global_place.tcl``), and 559
+registers go into it. Releases 1.0 and 1.1 keep their own strips: their
+layouts rebuilt byte-identical at every level.
+
+=====================  ============  ============
+partition              before        pin strip
+=====================  ============  ============
+detail place           -16.9         -106.8
+clock tree             -0.2          +15.1
+global route           -2.9          +15.6
+routed, flow           +0.8          +21.3
+hold, flow             +9.6          +8.3
+sign-off setup, SS     -8.2          +21.5
+sign-off hold, FF      +9.5          +3.6
+=====================  ============  ============
+
+Placed with ideal clocks and without SLVT, the lanes' resamplers read worse
+than before (-106.8 ps), and the clock tree's repair took them back. The
+sign-off figures are the command's ``--only slack,clocks,electrical`` on the
+routed partition, both of which passed.
+
+The top's outputs
+-----------------
+
+Flat timing missed on the detector and shift outputs because the top's own
+registers clock about 60 ps after the block's mean arrival at SS, which the
+partitions' registers set and the detector counts its 330 ps from. In the
+top's own view the mean is the top's registers', so neither the flow nor the
+top's sign-off saw the miss. Three changes went in together:
+
+- the top's constraints hold ``det_valid``, ``det_data``, ``shift_valid``
+  and ``shift_data`` 60 ps tighter (390 ps), so the flow repairs those paths
+  as flat timing sees them; the flat script sets ``flat_timing``, which turns
+  the offset off where the mean is the block's own;
+- the packer's output head gets eight copies (``output_select``), each
+  selecting 16 bits of ``det_data``, with an assertion that they equal the
+  head; the copies sit along the channel beside their multiplexers, at x 375
+  to 471 um;
+- the shift outputs get a register stage after the solver, one more cycle on
+  ``shift_valid`` and ``shift_data``.
+
+=========================================  =========  =========  ==========  ========
+top build                                  flow       sign-off   flat SS     note
+=========================================  =========  =========  ==========  ========
+before                                     +2.2       +8.0       -11.9
+the three changes                          +3.1       -0.4       +1.4        a
+  and a 15 ps margin in the route repair   +0.5       -8.7                   b
+  and a 10 ps margin after routing         +4.4       +5.0       +4.9        c
+  without the shift stage                  -15.4                             d
+  with the shift stage held at the pins    -37.0                             e
+=========================================  =========  =========  ==========  ========
+
+a. The sign-off miss was one input, ``pix_ref2_valid`` to
+   ``u_join.u_ref2.in_ready``. The top's inputs count 300 ps from the top's
+   own mean arrival too, and their registers sit 160 to 213 um from the west
+   pins, so they have little left; sign-off's extraction read the worst of
+   them 3.5 ps below the flow's.
+b. Repair after global routing could not meet its margin on the ``det_data``
+   paths (-15.6 ps on its estimates), and the routed result was worse on the
+   inputs, three endpoints from ``pix_ref0_data``. Dropped.
+c. ``repair_routed_timing`` after detailed routing aims at a setup margin of
+   10 ps on extracted wires (``flow/grade/detail_route.tcl``); its rounds
+   went from -13.7 to +4.0 and +4.4 ps. Hold stayed at +10.5 ps in the flow
+   and +10.3 ps in sign-off. This is the build of commit ``7ef5096``.
+d. The shift stage did not sit at the pins: the placer left the 49 registers
+   beside the solver, at x 288 to 296 um, where nothing pulled them east. A
+   build without the stage missed by 15.4 ps, on ``det_data`` paths from
+   ``output_select[1]``, whose cells the changed netlist placed differently.
+e. Holding the stage within 30 um of the east pins put it into the channel
+   mouth that the detector outputs need: the ``det_data`` paths read -77.0
+   ps placed and -56.8 ps after the tree, and -37.0 ps routed. Dropped.
+
+The released build keeps the stage where the placer puts it. Its figures
+stand on the extra cycle and the placement that came with it, not on the
+stage's own path, and a later change of the packer or the channel can move
+them by some picoseconds either way.
+
+Flat timing of build c, SS / TT / FF in functional mode::
+
+    SS func setup worst      4.9 ps  total        0.0 ps
+    TT func setup worst    101.9 ps  total        0.0 ps
+    FF func setup worst    140.5 ps  total        0.0 ps
+    FF func hold  worst     10.0 ps  total        0.0 ps
+
+The window probe and the top's mutants
+--------------------------------------
+
+The probe of the window state left the grade window case for a check of its
+own (``make grade-window-probe``, ``eco/grade_window_probe.patch``), and the
+extra bench keeps the stall alone. The probe reads 1 cycle in the state at a
+stall of 2,880 cycles, and fails with 0 at the locked 2,881. With the probe
+gone from the extra bench, the command's mutant check of ``drv_top-1500``
+builds and runs: 13 of 20 control mutants caught against a bar of 14, with
+the seven survivors of the other tops (90, 102, 103, 106, 107, 108 and 109),
+and 86.7% of all mutants. That is the control bar of every top, listed in
+``signoff/pending``.
