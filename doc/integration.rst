@@ -548,9 +548,15 @@ detector and shift outputs, 2.2 ns on the ring ports against ``ring_clk``,
 and 30% of the period on scan ports in functional mode. Inside, a partition
 output leaves its pin by 250 ps after the partition's mean clock arrival (an
 output delay of 416.6 ps at 666.6 ps) and an input may arrive 400 ps after
-it, as at 1.35 GHz. The detector stream sees one change of timing, not of
+it, as at 1.35 GHz. The top's own registers clock about 60 ps after the
+block's mean arrival, which the partitions' registers set, so the top's
+constraints give the detector and shift outputs 390 ps of output delay
+against the top's own mean; flat timing checks the plain 330 ps against the
+block's mean. The detector stream sees one change of timing, not of
 behaviour. ``det_valid`` and ``det_data`` now come through a select behind
-the registers, which takes part of the 336 ps that the output budget leaves.
+the registers, driven by eight copies of the buffer's head register, which
+takes part of the time that the output budget leaves. The shift outputs come
+one cycle later than in release 1.1, with the same values in the same order.
 
 The insertion figures from the grade's flat timing run (``make
 grade-flat-timing``, functional mode, late latencies with the 5% derate), on

@@ -297,3 +297,91 @@ most, SLVT 19.5% and 15.2%, utilization 63.3%, scan shift of 4 and 18
 chains, round trip 31 cycles, grid drop 0.967% and 1.210%, and only M1 to M6
 and V1 to V5 changed by the metal build. ``make handoff-1.1`` wrote and
 checked both builds' views.
+
+Release 1.2
+===========
+
+Release 1.2, the speed grade, rests on one ``make signoff-1.2 RECORD=1`` in a
+fresh clone of commit ``7ef5096``, placed beside the project's usual folder so
+that the command found the locked limits and compared them (``lock`` passed
+at both levels). Its build folder started empty and nothing ran before it, so
+the target built release 1.0's layouts (the spare base's outlines come from
+them), the spare base at both levels, the grade's patched sources and both
+grade levels from synthesis, then ran the sign-off command whole on
+``drv_stripe-1500`` and ``drv_top-1500``, the grade's own checks and ``make
+handoff-1.2``. It started at 03:46 UTC and ended after 6,349 s (1 hour 46
+minutes) with ``signoff-1.2: every part passed``. Layout runs of the top in
+the development folder (the builds d and e of ``grade1500.rst``) shared the
+machine with it for about 45 minutes.
+
+Verdicts
+--------
+
+The last line of each level, and the project's checks that print one::
+
+    SIGNOFF PASS drv_stripe-1500: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top-1500 (not signed off): 28 passed; open: mutants, ir; not applicable: antenna, rebuilt, faults, record
+    SS func setup worst      4.9 ps  total        0.0 ps
+    FF func hold  worst     10.0 ps  total        0.0 ps
+    clock_tree_figures: 0 failed
+    vt_share: 0 failed
+    MISS  stripe: utilization at start 64.9% (target 63%) (listed in signoff/pending as grade-utilization)
+    check_floorplan: 0 failed
+    scan shift drv_stripe: PASS, 4 chains, 5536 bits checked in 5546 cycles
+    scan shift drv_top: PASS, 18 chains, 57332 bits checked in 7299 cycles
+    four state rtl: PASS, 7 control outputs known in all 200 cycles after reset (known from reset cycle 16)
+    four state netlist: PASS, 7 control outputs known in all 200 cycles after reset (known from reset cycle 16)
+    round trip: PASS, round_trip_cycles 33 over 7 patch rows, limit 40
+    grid-drop: PASS: top grid VDD 1.078%, VSS 1.354% against 2.0%; with the partition's 0.485% against 3.0% in all
+    window probe: PASS, 1 cycles in the read-conflict state
+    check_views: drv_stripe: 581 signal and 2 supply pins and the 245.754 x 129.06 um outline agree in the LEF, 3 Liberty files, the netlist and the DEF
+    check_views: drv_top: 488 signal and 2 supply pins and the 542.268 x 271.14 um outline agree in the LEF, 3 Liberty files, the netlist and the DEF
+    signoff-1.2: every part passed
+
+``record`` is not applicable because ``RECORD=1`` passes ``--record``; the run
+wrote 22 figures for each level to ``signoff.csv``. ``frozen`` passed at both
+levels against the spare base's routed databases, which the same run had
+built. The floorplan check counts the utilization miss as listed, so it
+passes with it, and the row still fails as it says.
+
+The open items of the top are rows of ``signoff/pending``, and each still
+fails as its row says::
+
+    drv_top-1500  OPEN  ir       fail drop/VDD: 6.607 % (at most 2), 46.2 mV at u_stripe0 (123.453, 65.196)
+                                 fail drop/VSS: 6.4109 % (at most 2), 44.9 mV at u_stripe2 (418.815, 206.124)
+    drv_top-1500  OPEN  mutants  fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+The IR item is the command's one-node model of each partition again (a
+``tool:`` row), now read as 6.61% and 6.41% with 163.2 mW per partition, and
+``make grade-grid-drop`` stands in. The seven control survivors are those of
+the other tops (90, 102, 103, 106, 107, 108 and 109), and 12 of 20 are caught
+by the design's own bench. The partition caught 28 of 30 mutants and 19 of 20
+in control logic, the top 26 of 30.
+
+Figures
+-------
+
+==============================  ==========================  ==========================
+figure                          ``drv_stripe-1500``         ``drv_top-1500``
+==============================  ==========================  ==========================
+setup at SS (sign-off)          +21.5 ps                    +5.0 ps
+hold (sign-off, worst corner)   +3.6 ps (FF)                +10.3 ps (FF)
+clock latency, skew             266.1 ps, 25.7 ps           430.3 ps, 17.5 ps
+power                           163.2 mW                    689.7 mW
+IR drop                         0.49%                       6.61% (the ``tool:`` row)
+cells placed, synthesized       95,788, 81,560              42,213, 31,106
+bench rate, cycles              998 permille, 33,324        998 permille, 33,324
+router and DRC violations       0                           0
+==============================  ==========================  ==========================
+
+Flat timing across both levels read +4.9 ps of setup at SS and +10.0 ps of
+hold at FF in functional mode, with the clock at 475.8 ps at most from the
+block pin at SS, 28.9 ps of skew across the block and 26.6 ps within one
+partition. The partition's routed DEF of the same commit in the development
+folder is byte-identical to the run's, and the committed pictures of both
+levels equal those drawn from the run's layouts byte for byte.
+
+A later commit, ``1f039b3``, changed only a comment of the grade's RTL patch
+(where the shift stage is placed). The top's netlist synthesized from it is
+byte-identical to that of ``7ef5096``, so the layouts and figures above
+stand for it.

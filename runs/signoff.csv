@@ -14,6 +14,28 @@ drv_stripe,setup_slack_ns,0.030221
 drv_stripe,synth_cells,77841
 drv_stripe,timed_endpoints,69156
 drv_stripe,wire_length_um,576691
+drv_stripe-1500,bench_cycles,33324
+drv_stripe-1500,bench_floor_clip_pixels,426
+drv_stripe-1500,bench_floor_late_beats,187
+drv_stripe-1500,bench_floor_rows_all,3
+drv_stripe-1500,bench_floor_rows_none,10
+drv_stripe-1500,bench_floor_rows_one,12
+drv_stripe-1500,bench_floor_rows_two,3
+drv_stripe-1500,bench_floor_weak_pixels,61440
+drv_stripe-1500,bench_rate_permille,998
+drv_stripe-1500,cell_area_um2,13926.3
+drv_stripe-1500,core_area_um2,31313.4
+drv_stripe-1500,die_area_um2,31717
+drv_stripe-1500,excepted_endpoints,604
+drv_stripe-1500,exceptions,13
+drv_stripe-1500,hold_slack_ns,0.003572
+drv_stripe-1500,max_delays_ns,0.6666
+drv_stripe-1500,period_ns,0.6666
+drv_stripe-1500,power_mw,163.243
+drv_stripe-1500,setup_slack_ns,0.021519
+drv_stripe-1500,synth_cells,81560
+drv_stripe-1500,timed_endpoints,69420
+drv_stripe-1500,wire_length_um,579232
 drv_stripe-eco,bench_cycles,33320
 drv_stripe-eco,bench_floor_late_beats,378
 drv_stripe-eco,bench_floor_rows_all,3
@@ -93,6 +115,28 @@ drv_top,setup_slack_ns,0.019467
 drv_top,synth_cells,29404
 drv_top,timed_endpoints,31854
 drv_top,wire_length_um,360005
+drv_top-1500,bench_cycles,33324
+drv_top-1500,bench_floor_clip_pixels,426
+drv_top-1500,bench_floor_late_beats,187
+drv_top-1500,bench_floor_rows_all,3
+drv_top-1500,bench_floor_rows_none,10
+drv_top-1500,bench_floor_rows_one,12
+drv_top-1500,bench_floor_rows_two,3
+drv_top-1500,bench_floor_weak_pixels,61440
+drv_top-1500,bench_rate_permille,998
+drv_top-1500,cell_area_um2,5975.23
+drv_top-1500,core_area_um2,145946
+drv_top-1500,die_area_um2,147031
+drv_top-1500,excepted_endpoints,660
+drv_top-1500,exceptions,13
+drv_top-1500,hold_slack_ns,0.010262
+drv_top-1500,max_delays_ns,0.6666
+drv_top-1500,period_ns,0.6666
+drv_top-1500,power_mw,689.711
+drv_top-1500,setup_slack_ns,0.004993
+drv_top-1500,synth_cells,31106
+drv_top-1500,timed_endpoints,33570
+drv_top-1500,wire_length_um,368120
 drv_top-eco,bench_cycles,33320
 drv_top-eco,bench_floor_late_beats,378
 drv_top-eco,bench_floor_rows_all,3
