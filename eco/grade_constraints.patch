@@ -40,18 +40,19 @@ diff -ruN a/flow/drv_top.func.sdc b/flow/drv_top.func.sdc
  
  # clk and ring_clk have no phase relation. Their crossings stay timed (-allow_paths)
  # so that the bounds below apply.
-@@ -79,8 +79,13 @@
+@@ -79,8 +79,14 @@
  port_delay output $clk_edge [budget 330 $clk_period] [get_ports pix_*_ready]
  
  # detector stream and shifts
-+# The detector counts its 330 ps from the block's mean arrival, which the
-+# partitions' registers set. The top's own registers clock about 60 ps after
-+# that mean at SS, so here, where the mean is the top's, the outputs get 60 ps
-+# less. Flat timing counts from the block's mean itself and sets flat_timing.
-+set block_mean_offset [expr {[info exists ::flat_timing] ? 0 : 60}]
++# The detector counts its 330 ps from the block's mean arrival, where the
++# partitions' registers weigh most, and this view counts from the top's own.
++# The first layouts of the grade met here while flat timing missed by 11.9 ps,
++# so the outputs keep 60 ps in hand. Flat timing counts from the block's mean
++# itself and sets flat_timing.
++set flat_output_margin [expr {[info exists ::flat_timing] ? 0 : 60}]
  port_delay input $clk_edge [budget 300 $clk_period] [get_ports det_ready]
 -port_delay output $clk_edge [budget 330 $clk_period] [get_ports {det_valid det_data* shift_valid shift_data*}]
-+port_delay output $clk_edge [budget [expr {330 + $block_mean_offset}] $clk_period] [get_ports {det_valid det_data* shift_valid shift_data*}]
++port_delay output $clk_edge [budget [expr {330 + $flat_output_margin}] $clk_period] [get_ports {det_valid det_data* shift_valid shift_data*}]
  
  # configuration ring
  port_delay input $ring_edge [budget 2200 $ring_period] [get_ports {ring_sdi ring_shift ring_update}]
