@@ -538,9 +538,8 @@ Release 1.2 is a faster bin of the metal build: ``clk`` at 1.5 GHz
 ports and every pin's shape, checked by the sign-off command's ``frozen``
 check against the spare base at the top), the same bank and table placement,
 channels, grid and bump pattern, and spare islands at both levels. It is not
-signed off yet (README, "Release 1.2"), and its views are not written yet;
-``make handoff-1.2`` will write them into ``build/handoff/grade`` with the
-names above.
+signed off (README, "Release 1.2"): the top is open on the two rows of every
+top, and the partition's utilization at start misses 63%.
 
 Port budgets at the block's pins stay in picoseconds: 300 ps of input delay
 on the pixel streams and ``det_ready``, 330 ps of output delay on the
@@ -548,38 +547,41 @@ detector and shift outputs, 2.2 ns on the ring ports against ``ring_clk``,
 and 30% of the period on scan ports in functional mode. Inside, a partition
 output leaves its pin by 250 ps after the partition's mean clock arrival (an
 output delay of 416.6 ps at 666.6 ps) and an input may arrive 400 ps after
-it, as at 1.35 GHz. The top's own registers clock about 60 ps after the
-block's mean arrival, which the partitions' registers set, so the top's
-constraints give the detector and shift outputs 390 ps of output delay
-against the top's own mean; flat timing checks the plain 330 ps against the
-block's mean. The detector stream sees one change of timing, not of
+it, as at 1.35 GHz. The top's constraints give the detector and shift
+outputs 390 ps of output delay against the top's own mean arrival, 60 ps in
+hand, because the first layouts of the grade met that view while flat timing,
+which counts the plain 330 ps from the block's mean, missed by 11.9 ps. In
+the released build the two references arrive within 2 ps of each other at
+SS, and flat timing reads +49.8 ps on ``det_data[0]`` and +80.4 ps on
+``shift_data[0]``. The detector stream sees one change of timing, not of
 behaviour. ``det_valid`` and ``det_data`` now come through a select behind
 the registers, driven by eight copies of the buffer's head register, which
 takes part of the time that the output budget leaves. The shift outputs come
 one cycle later than in release 1.1, with the same values in the same order.
 
-The insertion figures from the grade's flat timing run (``make
-grade-flat-timing``, functional mode, late latencies with the 5% derate), on
-the build of commit ``31d8844``:
+The insertion figures from the grade's flat timing run in the release run
+(``make grade-flat-timing``, functional mode, late latencies with the 5%
+derate), on the build of commit ``7ef5096``:
 
 ============  ======  ============  =========  ===========  ==============
 clock         corner  least (ps)    most (ps)  skew, block  skew, one
                                                (ps)         partition (ps)
 ============  ======  ============  =========  ===========  ==============
-``clk``       SS      428.8         472.2      43.4         40.5
-``clk``       TT      322.5         361.1      38.6         31.2
-``clk``       FF      261.7         299.1      37.4         27.4
-``ring_clk``  SS      202.4         221.5      19.1         2.6
-``ring_clk``  TT      156.3         168.6      12.3         2.8
-``ring_clk``  FF      130.3         138.3      8.0          3.1
+``clk``       SS      446.9         475.8      28.9         26.6
+``clk``       TT      339.3         361.8      22.5         21.6
+``clk``       FF      277.3         297.7      20.4         19.7
+``ring_clk``  SS      219.8         232.5      12.7         2.5
+``ring_clk``  TT      164.7         173.4      8.7          2.2
+``ring_clk``  FF      134.1         140.8      6.7          2.1
 ============  ======  ============  =========  ===========  ==============
 
-The latest sink is about 40 ps earlier than in the spare base. The one
-whole sign-off run of the grade's partition so far gave 162.7 mW for each
-partition at 3.34 mW per SRAM (146.0 mW in release 1.1) and an IR drop of
-0.54% inside it. The top's first whole run gave 687.3 mW for the block, and
-the top's grid drop (``make grade-grid-drop``) 1.073% on VDD and 1.349% on
-VSS, 1.892% with the partition's share.
+The latest sink is about 36 ps earlier than in the spare base. The release
+run's whole sign-off runs gave 163.2 mW for each partition at 3.34 mW per
+SRAM (146.0 mW in release 1.1) and an IR drop of 0.49% inside it, and 689.7
+mW for the block. The top's grid drop (``make grade-grid-drop``) reads
+1.078% on VDD and 1.354% on VSS, 1.839% with the partition's share. Its views
+are written by ``make handoff-1.2`` into ``build/handoff/grade``, with the
+names above.
 
 Estimates
 =========
@@ -599,7 +601,8 @@ Not signed off
 ==============
 
 The partition's sign-off run passes in every build, the release 1.1 builds
-included. The block is open on these items, at every top, which the
+and the speed grade included. The block is open on these items, at every
+top, which the
 sign-off's list of open items and the project overview ("Closed and open")
 name:
 
@@ -609,8 +612,10 @@ item                                       state
 top, mutants in control logic              13 of 20 caught against a bar of 14 (12 of 20 by the
                                            design's own bench); the 7 survivors change no output
                                            by a reading of the RTL (run record "Mutants")
-top, the command's IR check                5.9% and 5.7% against 2%, from a one-node model of each
-                                           partition; ``make grid-drop`` stands in and passes
+top, the command's IR check                5.9% and 5.7% against 2% (6.61% and 6.41% in the speed
+                                           grade), from a one-node model of each partition; ``make
+                                           grid-drop`` and its counterparts stand in and pass
+speed grade, utilization at start          64.9% against 63% in the fixed outline
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
 =========================================  ========================================================

@@ -353,16 +353,20 @@ routed partition, both of which passed.
 The top's outputs
 -----------------
 
-Flat timing missed on the detector and shift outputs because the top's own
-registers clock about 60 ps after the block's mean arrival at SS, which the
-partitions' registers set and the detector counts its 330 ps from. In the
-top's own view the mean is the top's registers', so neither the flow nor the
-top's sign-off saw the miss. Three changes went in together:
+Flat timing counts the detector's 330 ps from the block's mean arrival,
+where the partitions' registers weigh most, and the top's own view from the
+mean of the top's registers, so the flow and the top's sign-off met the
+outputs that flat timing missed. We took the gap for 60 ps, the distance
+from the flat reference's early arrival (378.8 ps) to the late arrival of
+the launching registers (429 to 445 ps); that distance also holds the 5%
+derates that both views apply, and the gap between the views was about 20
+ps (+8.0 ps in the top's sign-off against -11.9 ps flat). Three changes went
+in together:
 
 - the top's constraints hold ``det_valid``, ``det_data``, ``shift_valid``
-  and ``shift_data`` 60 ps tighter (390 ps), so the flow repairs those paths
-  as flat timing sees them; the flat script sets ``flat_timing``, which turns
-  the offset off where the mean is the block's own;
+  and ``shift_data`` to 390 ps, 60 ps in hand, so the flow repairs those
+  paths with room for flat timing; the flat script sets ``flat_timing``,
+  which leaves the plain 330 ps where the mean is the block's own;
 - the packer's output head gets eight copies (``output_select``), each
   selecting 16 bits of ``det_data``, with an assertion that they equal the
   head; the copies sit along the channel beside their multiplexers, at x 375
@@ -405,6 +409,17 @@ The released build keeps the stage where the placer puts it. Its figures
 stand on the extra cycle and the placement that came with it, not on the
 stage's own path, and a later change of the packer or the channel can move
 them by some picoseconds either way.
+
+In build c the two references capture within 2 ps of each other at SS
+(393.6 ps for the top's, 395.5 ps for the block's), and the outputs keep
+most of the 60 ps:
+
+===================  ================  ===============
+path at SS           top's view        flat timing
+===================  ================  ===============
+``det_data[0]``      +8.2 (390 ps)     +49.8 (330 ps)
+``shift_data[0]``    +38.8 (390 ps)    +80.4 (330 ps)
+===================  ================  ===============
 
 Flat timing of build c, SS / TT / FF in functional mode::
 
