@@ -381,7 +381,10 @@ partition. The partition's routed DEF of the same commit in the development
 folder is byte-identical to the run's, and the committed pictures of both
 levels equal those drawn from the run's layouts byte for byte.
 
-A later commit, ``1f039b3``, changed only a comment of the grade's RTL patch
-(where the shift stage is placed). The top's netlist synthesized from it is
-byte-identical to that of ``7ef5096``, so the layouts and figures above
-stand for it.
+Two later commits changed the design's files. ``1f039b3`` changed a comment
+of the grade's RTL patch (where the shift stage is placed), and ``ffb3848``
+changed the comment on the top's 390 ps output budget and the name of its
+variable. Rebuilt from ``ffb3848`` in the development folder, the top's
+synthesized netlist, routed DEF, netlist, SPEF and GDS and the partition's
+routed DEF are byte-identical to the run's, so the figures above stand for
+it.
