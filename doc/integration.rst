@@ -155,7 +155,8 @@ Clocks
 the shift mode both run at 10 ns with ``scan_en`` high. Each enters at its
 south pin and is spread by the block's own trees, built to at most 650 ps of
 insertion, 60 ps of skew inside a partition and 120 ps across the block
-(specification, "Size, floorplan and clocking").
+(specification, "Size, floorplan and clocking"). Outside reset either clock
+may stop; a ring transfer in flight completes once both run again.
 
 The table gives the insertion delay from the block pin to every flip-flop and
 SRAM clock pin (72,796 sinks of ``clk``, the 66 SRAMs among them, and 627 of

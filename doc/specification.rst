@@ -72,7 +72,8 @@ signed, clipped test difference. Lines leave in swath order.
 
 A shift beat is ``shift_data[47:0]`` = {R2 dy, R2 dx, R1 dy, R1 dx, R0 dy,
 R0 dx}, each signed 8 bits in 1/64 pixel. ``shift_valid`` is high for exactly
-one cycle per patch row, in row order, and has no ready. The same 48-bit format
+one cycle per patch row, in row order, and has no ready. Row p's pulse comes
+after its last input beat and before its first detector beat. The same 48-bit format
 is used for a prior in the position table and for the solved shift sent to the
 partitions.
 
@@ -345,8 +346,10 @@ Stream join
 
 ``drv_stream_join`` has a two-entry skid buffer on each input stream, so every
 ``pix_*_ready`` is a register. A joined quad word is taken when all four buffers
-hold a beat and the split accepts it. All ``*_ready`` outputs are low while the
-clk domain is in reset and for 8 cycles after it ends.
+hold a beat and the split accepts it. ``pix_*_ready`` and ``det_valid`` fall
+at the third ``clk`` edge after ``rst_n`` falls, and ``pix_*_ready`` rise at the
+11th edge after it rises; a beat that moves after ``rst_n`` falls is lost with
+the reset.
 
 Split
 -----
@@ -491,7 +494,9 @@ both                   Both of the above.
 =====================  ==============================================================
 
 The clk side takes no transfer in the cycles in which it sees either reset,
-and the ring side takes no update while it is in reset. During either reset
+and the ring side takes no update while it is in reset. ``ring_shift`` and
+``ring_update`` act from the third ``ring_clk`` edge after ``ring_rst_n``
+rises; earlier pulses are ignored. During either reset
 the clk side's ``ack`` follows the synchronized ``req``, so an acknowledged
 update is never repeated. The ring side raises no new ``req`` toggle while it
 sees the clk reset; an update that is pending then, or arrives then, is sent
@@ -507,10 +512,10 @@ A patch row takes 2,048 input cycles at 8 pixels a cycle. With LANES = 2 a
 partition correlates a line in 125 cycles, within the 128 cycles of a line, and
 resamples a patch in 2,048 cycles. The design is built with LANES = 1 (the
 nearest to the cell estimate), so the input runs at 4 pixels a cycle, a line
-takes 256 cycles and each correlation line 250. Stripe 3's last line of a row arrives 2,048
-cycles after the row began; its last correlation line (test line 12, started on
-the ``line_go`` of line 15) ends about 130 cycles later, and the resampler
-starts about 35 cycles after that. The load of row k + 2 follows row k + 1
+takes 256 cycles and each correlation line 250. In the workload run, stripe
+3's last line of a row arrives 4,096 cycles after the row began; its last
+correlation line (test line 12, started on the ``line_go`` of line 15) ends
+274 cycles later, and the first row's resampler starts 33 cycles after that. The load of row k + 2 follows row k + 1
 without a gap, and the shift of row k + 1 waits in the pending set while row k
 finishes.
 
@@ -819,8 +824,8 @@ In the partition, the registers behind the input pins are kept in the 12 um
 strip at the pin edge with the output registers, as the releases before
 meant to do, so their wires to the pins are short.
 
-The partition's RTL is the metal build's. The readies still rise at edge 11
-after reset and ``fit_start`` still follows the last accumulator update by one
+The partition's RTL is the metal build's. The readies still rise as "Stream
+join" states, and ``fit_start`` still follows the last accumulator update by one
 cycle, so the bench and its round-trip monitor see the grade as they see
 release 1.1.
 
