@@ -474,6 +474,96 @@ module tb_ring;
     check(swath_rows == 8'd0, "first cycle: ring reset clears the shift register");
   endtask
 
+  // An update pulse, idle ring cycles, and then count bits shifted in, the
+  // first of them in the cycle after the last idle one
+  task automatic update_then_shift(input int idle, input logic [RING_BITS-1:0] bits_in, input int count);
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_update = 1'b1;
+    for (int i = 0; i < idle; i++) begin
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+    end
+    for (int i = 0; i < count; i++) begin
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      ring_shift = 1'b1;
+      ring_sdi = bits_in[i];
+    end
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    ring_shift = 1'b0;
+    ring_sdi = 1'b0;
+  endtask
+
+  function automatic logic [RING_BITS-1:0] random_image();
+    logic [RING_BITS-1:0] bits;
+    for (int i = 0; i < RING_BITS; i++) begin
+      bits[i] = 1'($urandom);
+    end
+    return bits;
+  endfunction
+
+  // The host shifts the next image 0 to 3 ring cycles after an update, while
+  // the update's acknowledge may still be on its way: every bit must come
+  // back where the host shifted it. A scoped image is the top segment's 102
+  // bits alone.
+  task automatic test_next_image(input int idle, input bit scoped);
+    logic [RING_BITS-1:0] next_image;
+    logic [RING_BITS-1:0] unused;
+    int                   count;
+    for (int s = 0; s < STRIPES; s++) begin
+      floors[s] = 24'($urandom);
+    end
+    top_bits = top_config(scoped, 8'($urandom), 16'($urandom), 1'b0, 1'b0, 8'd0, 48'd0, 1'b0);
+    if (scoped) begin
+      update_then_shift(0, RING_BITS'(top_bits), RING_TOP_BITS);
+      ring_cycles(12);
+    end else begin
+      shift_ring(ring_image(top_bits, floors), unused);
+    end
+    next_image = random_image();
+    count = scoped ? RING_TOP_BITS : RING_BITS;
+    update_then_shift(idle, next_image, count);
+    ring_cycles(12);
+    shift_ring('0, readback);
+    if (scoped) begin
+      check(top_segment(readback) == next_image[RING_TOP_BITS-1:0],
+            $sformatf("scoped image %0d idle cycles after an update: %0d bits changed", idle,
+                      $countones(top_segment(readback) ^ next_image[RING_TOP_BITS-1:0])));
+    end else begin
+      check(readback == next_image,
+            $sformatf("full image %0d idle cycles after an update: %0d bits changed", idle,
+                      $countones(readback ^ next_image)));
+    end
+  endtask
+
+  // rst_n of 55 ns just after an update, while the host shifts the next image
+  task automatic test_next_image_reset();
+    logic [RING_BITS-1:0] next_image;
+    logic [RING_BITS-1:0] unused;
+    top_bits = top_config(1'b0, 8'($urandom), 16'($urandom), 1'b0, 1'b0, 8'd0, 48'd0, 1'b0);
+    shift_ring(ring_image(top_bits, floors), unused);
+    update_pulse();
+    next_image = random_image();
+    fork
+      begin
+        rst_n = 1'b0;
+        #(RESET_PS + 5000);
+        rst_n = 1'b1;
+      end
+      begin
+        ring_cycles(8);
+        shift_ring(next_image, unused);
+      end
+    join
+    ring_cycles(12);
+    shift_ring('0, readback);
+    check(readback == next_image,
+          $sformatf("full image shifted during a rst_n after an update: %0d bits changed",
+                    $countones(readback ^ next_image)));
+  endtask
+
   initial begin
     logic [STRIPES-1:0][23:0] case_floors;
 
@@ -506,6 +596,13 @@ module tb_ring;
     end
 
     first_cycle_update(8'd5);
+
+    for (int idle = 0; idle < 4; idle++) begin
+      test_next_image(idle, 1'b0);
+      test_next_image(idle, 1'b1);
+    end
+    test_next_image_reset();
+    $display("tb_ring: next images after updates done at %0t", $time);
 
     if (errors == 0) begin
       $display("tb_ring: %0d checks, rst_n cases with the update resent %0d, already acknowledged %0d",
