@@ -3,7 +3,8 @@
 // the sticky update_refused flag. An update copies the configuration into a
 // held register and moves it into the clk domain with a toggle handshake
 // (req, ack); the clk side answers by capturing its status, which the ring
-// side then loads into the shift register.
+// side then loads into the shift register, unless the ring has shifted since
+// the update.
 module drv_ring_segment #(
   parameter int CONFIG_BITS = 24,
   parameter int STATUS_BITS = 72
@@ -37,14 +38,18 @@ module drv_ring_segment #(
   logic [STATUS_BITS-1:0] status_held;
   logic                   accept;
   logic                   complete;
+  logic                   moved;
 
   // ring side
   assign accept = update && !shift && !pending;
   assign complete = pending && rst_n_ring && !resend && acknowledge_ring == request;
 
+  // The acknowledge can come many ring cycles late (a clk reset, a stopped
+  // clk). Once the host has shifted, the status field holds bits of its next
+  // image, so the status is dropped rather than loaded over them.
   always_comb begin
     shift_next = shift ? {sdi, shift_register[WIDTH-1:1]} : shift_register;
-    if (complete) begin
+    if (complete && !moved && !shift) begin
       shift_next[WIDTH-1:CONFIG_BITS] = {update_refused, status_held};
     end
   end
@@ -59,12 +64,14 @@ module drv_ring_segment #(
       pending <= 1'b0;
       resend <= 1'b0;
       update_refused <= 1'b0;
+      moved <= 1'b0;
     end else begin
       shift_register <= shift_next;
       request <= request ^ (rst_n_ring && (accept || resend));
       pending <= accept || (pending && !complete);
       resend <= !rst_n_ring && (resend || pending || accept);
       update_refused <= update_refused || (update && !shift && pending);
+      moved <= !accept && (moved || shift);
     end
   end
 

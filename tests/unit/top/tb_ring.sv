@@ -20,8 +20,10 @@ module tb_ring;
   int   ring_phase;
   bit   break_check;
   int   errors = 0;
+  bit   clk_running = 1'b1;
 
-  always #CLK_HALF clk = !clk;
+  // clk stays low while clk_running is clear
+  always #CLK_HALF clk = clk_running && !clk;
 
   initial begin
     if (!$value$plusargs("ring_phase=%d", ring_phase)) begin
@@ -564,6 +566,47 @@ module tb_ring;
                     $countones(readback ^ next_image)));
   endtask
 
+  // clk stopped before an update and started again while the host shifts the
+  // next image, so that the acknowledge lands in the middle of the shift
+  task automatic test_next_image_clock_stop();
+    logic [RING_BITS-1:0] next_image;
+    logic [RING_BITS-1:0] unused;
+    logic [7:0]           rows;
+    logic [15:0]          weight;
+    rows = 8'($urandom);
+    weight = 16'($urandom);
+    for (int s = 0; s < STRIPES; s++) begin
+      floors[s] = 24'($urandom);
+    end
+    top_bits = top_config(1'b0, rows, weight, 1'b0, 1'b0, 8'd0, 48'd0, 1'b0);
+    shift_ring(ring_image(top_bits, floors), unused);
+    snapshot_takes();
+    @(negedge clk);
+    clk_running = 1'b0;
+    update_pulse();
+    next_image = random_image();
+    fork
+      begin
+        ring_cycles(200);
+        clk_running = 1'b1;
+      end
+      begin
+        ring_cycles(4);
+        shift_ring(next_image, unused);
+      end
+    join
+    ring_cycles(12);
+    for (int i = 0; i <= STRIPES; i++) begin
+      check(takes[i] == takes_before[i] + 1,
+            $sformatf("clk stopped: segment %0d took %0d updates, expected 1", i, takes[i] - takes_before[i]));
+    end
+    check_config(rows, weight, floors, "clk stopped across an update");
+    shift_ring('0, readback);
+    check(readback == next_image,
+          $sformatf("full image shifted while clk was stopped after an update: %0d bits changed",
+                    $countones(readback ^ next_image)));
+  endtask
+
   initial begin
     logic [STRIPES-1:0][23:0] case_floors;
 
@@ -602,6 +645,7 @@ module tb_ring;
       test_next_image(idle, 1'b1);
     end
     test_next_image_reset();
+    test_next_image_clock_stop();
     $display("tb_ring: next images after updates done at %0t", $time);
 
     if (errors == 0) begin
