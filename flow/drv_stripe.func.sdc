@@ -66,9 +66,9 @@ set_load 4 [all_outputs]
 set clk_edge [at_mean_arrival clk]
 set ring_edge [at_mean_arrival ring_clk]
 
-proc port_delay {way edge max ports} {
+proc port_delay {way edge max ports {min 0}} {
   set_${way}_delay {*}$edge -max $max $ports
-  set_${way}_delay {*}$edge -min 0 $ports
+  set_${way}_delay {*}$edge -min $min $ports
 }
 
 if {$sdc_mode eq "shift"} {
@@ -87,7 +87,11 @@ port_delay output $clk_edge $output_budget [get_ports {wr_ready peak_* res_valid
 
 # configuration ring segment
 port_delay input $ring_edge $ring_budget [get_ports {ring_sdi ring_shift ring_update}]
-port_delay output $ring_edge $ring_budget [get_ports ring_sdo]
+# ring_sdo drives the next partition's ring_sdi with no register between, so it
+# must leave between 100 ps and 1 ns after the mean ring_clk arrival. Against the
+# next partition's 2.2 ns input budget, that leaves the top 1.2 ns for the wire and
+# the two partitions' clock difference, and 100 ps of clock difference for hold.
+port_delay output $ring_edge [expr {$ring_period - 1000}] [get_ports ring_sdo] -100
 
 # scan: chains 0 to 2 in the clk domain, chain 3 in the ring domain
 foreach {edge period chains} [list $clk_edge $clk_period {0 1 2} $ring_edge $ring_period {3}] {

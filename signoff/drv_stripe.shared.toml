@@ -13,7 +13,12 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "ring_clk"
 driver = "BUFx4_ASAP7_75t_R"
 
-# Ring segment, against ring_clk, with the top's share
+# Ring segment, against ring_clk, with the top's share. ring_sdo feeds the
+# next partition's ring_sdi directly, so it leaves between 0.1 and 1.0 ns.
+[[timing.port]]
+name = "ring_sdo"
+output_ns = [-0.1, 4.0]
+
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
