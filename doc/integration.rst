@@ -259,10 +259,13 @@ output. The resets have no budget. They are asynchronous, bounded only to
 hold check.
 
 The partitions' budgets follow from the top's column registers, since every
-partition port is registered next to its pin and every top net to a partition
-starts or ends at a register in the column (specification, "Partition
-budget"). They are set in ``flow/drv_stripe.func.sdc`` and count from the
-partition's own mean clock arrival:
+partition port is registered next to its pin and every ``clk`` net between the
+top and a partition starts or ends at a register in the column. Partition to
+partition, ``ring_sdo`` drives the next ``ring_sdi`` without a register
+between, so ``ring_sdo`` has a budget of its own that composes with the ring
+inputs' (specification, "Partition budget"). They are set in
+``flow/drv_stripe.func.sdc`` and count from the partition's own mean clock
+arrival:
 
 .. list-table::
    :header-rows: 1
@@ -278,18 +281,22 @@ partition's own mean clock arrival:
    * - ``wr_ready``, ``peak_*``, ``res_valid``, ``res_data``
      - ``clk``
      - leave by 250 ps (output delay 490.7 ps)
-   * - ``ring_sdi``, ``ring_shift``, ``ring_update``, ``ring_sdo``
+   * - ``ring_sdi``, ``ring_shift``, ``ring_update``
      - ``ring_clk``
-     - 2.2 ns
+     - arrive by 2.2 ns
+   * - ``ring_sdo``
+     - ``ring_clk``
+     - leave between 0.1 and 1.0 ns (output delay 4.0 ns, -0.1 ns for hold),
+       also in shift mode
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - that of the chain
      - 30% of the period
-   * - every port, shift mode
+   * - every other port, shift mode
      - both, 10 ns
      - 3 ns
 
 The top's route between a column register and a partition pin then has 300 ps
-each way. These budgets stay inside the block, and the chip meets them only
+each way, and a direct ring hop has 1.2 ns. These budgets stay inside the block, and the chip meets them only
 through the partition's own timing views.
 
 Resets
@@ -346,7 +353,10 @@ segment then copies its configuration fields and hands them to the ``clk``
 domain through a toggle handshake, and they act from the next ``clk`` cycle.
 An update that arrives while the previous one is still pending is refused and
 sets the segment's ``update_refused`` flag. To read the status back, send an
-update and shift the ring out at least 8 ``ring_clk`` cycles later. Note that
+update and shift the ring out at least 8 ``ring_clk`` cycles later, with
+``ring_shift`` low until then. The next image may follow an update in any
+cycle, and then that update's status is not loaded (specification,
+"Transfer"). Note that
 an update transfers every configuration field of every segment. The top
 segment's ``table_write`` and ``table_complete`` act once per transfer, so keep
 them at 0 unless a table write or mark is meant, and send ``swath_rows`` and

@@ -140,6 +140,7 @@ update pending when ``rst_n`` is asserted alone         sent again after the res
 update acknowledged before ``rst_n`` is asserted        not repeated
 ``ring_rst_n`` asserted alone during a transfer         the transfer is cancelled; the clk side takes nothing
 read-back during traffic                                status is captured in the clk cycle that takes the update
+``ring_shift`` before an update's status is loaded      that status is dropped; every shifted bit is kept
 =====================================================  =============================================================
 
 Configuration ring

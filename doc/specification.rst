@@ -448,13 +448,19 @@ handshake:
    the held configuration (it is stable while ``pending`` is set), captures its
    status into a held status register and toggles ``ack``.
 3. The ring side synchronizes ``ack``. When it equals ``req``, the ring side
-   copies the held status into the status fields of SR and clears
-   ``pending``.
+   clears ``pending`` and copies the held status into the status fields of SR,
+   unless the ring has shifted since the update was accepted.
 
-An update that arrives while ``pending`` is set is refused: it changes nothing
-and sets the segment's sticky ``update_refused`` flag. A read-back is an
-update (with the configuration unchanged) followed, at least 8 ``ring_clk``
-cycles later, by a full shift.
+The acknowledge normally returns about four ``ring_clk`` cycles after the
+update, but it can come much later, after a ``rst_n`` or while ``clk`` is
+stopped. A segment that has shifted in the meantime holds bits of the host's
+next image in its status fields, so it drops that update's status and keeps
+the shifted bits. The host may therefore shift the next image in any cycle
+after an update, and every bit lands where it was shifted. An update that
+arrives while ``pending`` is set is refused: it changes nothing and sets the
+segment's sticky ``update_refused`` flag. A read-back is an update (with the
+configuration unchanged) followed, at least 8 ``ring_clk`` cycles later and
+with ``ring_shift`` low until then, by a full shift.
 
 Configuration fields take effect in the clk domain on the cycle after the
 transfer. ``swath_rows`` and ``prior_weight`` are used from the next swath and
@@ -730,11 +736,21 @@ Partition budget
 ----------------
 
 Every partition port is registered next to its pin inside the partition, and
-every top net to a partition starts or ends at a register in the column. A
-partition output leaves its pin by 250 ps after the partition's mean clock
-arrival, and an input may arrive up to 400 ps after it. The top's route between
-a column register and a partition pin then has 300 ps each way, leaving about
-95 ps for setup, uncertainty and OCV at the slow corner.
+every ``clk`` net between the top and a partition starts or ends at a register
+in the column. A partition output leaves its pin by 250 ps after the
+partition's mean clock arrival, and an input may arrive up to 400 ps after it.
+The top's route between a column register and a partition pin then has 300 ps
+each way, leaving about 95 ps for setup, uncertainty and OCV at the slow corner.
+
+The ring is the exception. The top's ring registers in the column drive stripe
+0's ``ring_sdi`` and every partition's ``ring_shift`` and ``ring_update``, and
+sample stripe 3's ``ring_sdo``, but each other partition's ``ring_sdo`` drives
+the next partition's ``ring_sdi`` directly. So a ring input may arrive 2.2 ns
+after the partition's mean ``ring_clk`` arrival, and ``ring_sdo`` must leave
+between 0.1 and 1.0 ns after it. On a direct hop the top's wire and the
+difference between the two partitions' clock arrivals then share 1.2 ns for
+setup, and the receiving partition's clock may arrive at most 0.1 ns after
+the sending one's for hold. Flat timing checks every hop.
 
 Speed grade 1500
 ================
