@@ -204,6 +204,11 @@ four-state: layout
 	bash tools/run_four_state.sh rtl $(SIMCHECKS)/four_state_rtl
 	bash tools/run_four_state.sh netlist $(SIMCHECKS)/four_state_netlist $(BUILD)/drv_top/final.v $(BUILD)/drv_stripe/final.v
 
+# the top units' benches: ring, site table, solver, split and packer
+.PHONY: unit-top
+unit-top:
+	sh tools/run_unit_top.sh
+
 round-trip:
 	bash tools/run_round_trip.sh $(SIMCHECKS)/round_trip
 
@@ -221,9 +226,9 @@ round-trip:
 # step runs and prints its time and the peak memory of its largest process,
 # and the count of passed and failed steps ends the log.
 CI_SOURCE_STEPS := eco-src eco-synth metal-src metal-synth grade-src grade-synth-stripe
-CI_FUNCTION_STEPS := model-test round-trip bench-drv_stripe bench-drv_top
+CI_FUNCTION_STEPS := model-test unit-top round-trip bench-drv_stripe bench-drv_top
 CI_ECO_FUNCTION_STEPS := eco-model-test eco-round-trip eco-bench metal-model-test metal-round-trip metal-unit-stripe \
-  metal-bench grade-round-trip grade-unit-stripe grade-bench grade-window-probe
+  metal-bench grade-round-trip grade-unit-stripe grade-unit-top grade-bench grade-window-probe
 CI_LAYOUT_STEPS := synth layout
 CI_FLOW_STEPS := check-layout early check-floorplan equiv scan-shift four-state \
   eco-layout eco-check-layout eco-check-floorplan eco-stripe-check eco-equiv
