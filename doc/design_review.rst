@@ -206,3 +206,52 @@ run that covers each fix in the grade's build.
      - CI already takes 19 to 20 minutes, and each changed top's mutant check takes 17.5 of them in two proof processes that together reached 46 of 48 GB, so the grade top's mutants and a third pair of layouts do not fit beside them within 30 minutes.
      - The grade top's mutants come from its whole sign-off run, as for the other changed tops. A CI trial with the grade's lanes measures each lane's time and peak memory before it lands.
      - the CI trial's figures in the README
+
+Ring repair review
+==================
+
+The repair of the configuration ring (the status load that skips a shifted
+segment, and the partition's ``ring_sdo`` budget for the direct hops) was
+checked against the requirements by a reviewer who had no part in it, on a
+copy of the ring's unit bench and by hand. No case was found in which a
+shifted bit is still changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - C1
+     - low
+     - A second update one ring cycle after the first arrives in the first one's completing cycle. It is refused and ``update_refused`` is set, but the same edge loads the flag's old value, so a read-back 8 cycles later shows 0.
+     - None in this repair, which changes no other status behaviour. The flag is sticky, so the next loaded status shows it. Listed as a weak point in the README.
+     - none
+   * - C2
+     - medium
+     - A read-back whose update is followed by a ``rst_n`` of 50 ns, or a ``clk`` stop, and then a shift 10 cycles after the update returns what was shifted in, not the status, and the host cannot tell.
+     - The specification ("Transfer") counts the 8 cycles from the end of the reset or the stop.
+     - ``tests/unit/top/tb_ring.sv``, which checks read-back only after the documented wait
+   * - C3
+     - low
+     - ``ring_update`` raised in the last cycle with ``ring_shift`` high is ignored without a flag, and no document said so.
+     - The interface's table of meeting requests and the specification now state it.
+     - none beyond the documents
+   * - C4
+     - low
+     - ``ring_rst_n`` falling after the clk side took an update but before the acknowledge returned leaves the update applied, while the documents said it was cancelled.
+     - The specification's reset table and the interface now say that an update already taken stays applied.
+     - the ring bench's ``ring_rst_n`` sweep over every clk cycle of a transfer
+   * - C5
+     - low
+     - ``ring_sdo`` leaves at least 0.1 ns after the sender's clock and the receiver's input minimum is 0, so hold on a direct hop needs the receiver's ``ring_clk`` within 0.1 ns of the sender's, tighter than the 120 ps skew across the block.
+     - The specification's partition budget states the 0.1 ns as the top's share.
+     - hold of the top's sign-off and of ``make flat-timing`` at FF, which time every hop
+   * - C6
+     - low
+     - The sign-off entry for ``ring_sdo`` asked for 4.0 ns in shift mode too, weaker than the SDC's 9.0 ns, and the integration notes gave 4.0 ns for both modes.
+     - Separate entries for the two modes, and the notes give both figures.
+     - the ``sdc`` check of every partition level

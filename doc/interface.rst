@@ -136,9 +136,10 @@ table write racing the swap at a swath's first row      the swap is decided when
                                                         inactive, or is dropped if it names the active one
 ``ring_update`` while an update is pending              refused, ``update_refused`` set, nothing changes
 ``ring_update`` while the ring domain is in reset       ignored
+``ring_update`` with ``ring_shift`` high                ignored; ``update_refused`` is not set
 update pending when ``rst_n`` is asserted alone         sent again after the reset ends
 update acknowledged before ``rst_n`` is asserted        not repeated
-``ring_rst_n`` asserted alone during a transfer         the transfer is cancelled; the clk side takes nothing
+``ring_rst_n`` asserted alone during a transfer         cancelled if the clk side has not taken it yet; a taken one stays applied
 read-back during traffic                                status is captured in the clk cycle that takes the update
 ``ring_shift`` before an update's status is loaded      that status is dropped; every shifted bit is kept
 =====================================================  =============================================================

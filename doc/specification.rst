@@ -458,9 +458,13 @@ next image in its status fields, so it drops that update's status and keeps
 the shifted bits. The host may therefore shift the next image in any cycle
 after an update, and every bit lands where it was shifted. An update that
 arrives while ``pending`` is set is refused: it changes nothing and sets the
-segment's sticky ``update_refused`` flag. A read-back is an update (with the
-configuration unchanged) followed, at least 8 ``ring_clk`` cycles later and
-with ``ring_shift`` low until then, by a full shift.
+segment's sticky ``update_refused`` flag. An update with ``ring_shift`` high
+is ignored and sets no flag. A read-back is an update (with the configuration
+unchanged) followed, at least 8 ``ring_clk`` cycles later and with
+``ring_shift`` low until then, by a full shift. The 8 cycles count from the
+later of the update and the end of any ``rst_n`` or ``clk`` stop, since a
+status that is not loaded before the first shift is dropped and the fields
+then read back what the host shifted in.
 
 Configuration fields take effect in the clk domain on the cycle after the
 transfer. ``swath_rows`` and ``prior_weight`` are used from the next swath and
@@ -491,7 +495,9 @@ reset                  effect
                        acknowledged is not repeated. Ring shifting goes on.
 ``ring_rst_n`` alone   Every ring-domain register returns to its reset value:
                        shift registers, held configuration, ``req``, ``pending``
-                       and ``update_refused``. A pending update is cancelled.
+                       and ``update_refused``. A pending update that the clk side
+                       has not yet taken is cancelled; one already taken stays
+                       applied.
                        The clk side follows the toggle without taking a transfer
                        while it sees the ring reset, so none is fired or
                        replayed. The clk-domain configuration and tables keep
