@@ -286,8 +286,8 @@ arrival:
      - arrive by 2.2 ns
    * - ``ring_sdo``
      - ``ring_clk``
-     - leave between 0.1 and 1.0 ns (output delay 4.0 ns, -0.1 ns for hold),
-       also in shift mode
+     - leave between 0.1 and 1.0 ns, in both modes (output delay 4.0 ns,
+       9.0 ns in shift mode, and -0.1 ns for hold)
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - that of the chain
      - 30% of the period

@@ -17,7 +17,13 @@ driver = "BUFx4_ASAP7_75t_R"
 # next partition's ring_sdi directly, so it leaves between 0.1 and 1.0 ns.
 [[timing.port]]
 name = "ring_sdo"
+modes = ["func"]
 output_ns = [-0.1, 4.0]
+
+[[timing.port]]
+name = "ring_sdo"
+modes = ["shift"]
+output_ns = [-0.1, 9.0]
 
 [[timing.port]]
 name = "ring_*"
