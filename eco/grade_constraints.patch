@@ -44,12 +44,12 @@ diff -ruN a/flow/drv_top.func.sdc b/flow/drv_top.func.sdc
  port_delay output $clk_edge [budget 330 $clk_period] [get_ports pix_*_ready]
  
  # detector stream and shifts
-+# The detector counts its 330 ps from the block's mean arrival, where the
-+# partitions' registers weigh most, and this view counts from the top's own.
-+# The first layouts of the grade met here while flat timing missed by 11.9 ps,
-+# so the outputs keep 60 ps in hand. Flat timing counts from the block's mean
-+# itself and sets flat_timing.
-+set flat_output_margin [expr {[info exists ::flat_timing] ? 0 : 60}]
++# The detector counts its 330 ps from the block's mean arrival. Flat timing
++# reads these outputs worse than this view, since its reference register sits
++# in a partition and shares less of the packer's clock path. The outputs keep
++# 30 ps in hand here, so the flow repairs them with room for flat timing, which
++# counts the plain 330 ps and sets flat_timing.
++set flat_output_margin [expr {[info exists ::flat_timing] ? 0 : 30}]
  port_delay input $clk_edge [budget 300 $clk_period] [get_ports det_ready]
 -port_delay output $clk_edge [budget 330 $clk_period] [get_ports {det_valid det_data* shift_valid shift_data*}]
 +port_delay output $clk_edge [budget [expr {330 + $flat_output_margin}] $clk_period] [get_ports {det_valid det_data* shift_valid shift_data*}]
