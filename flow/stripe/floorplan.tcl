@@ -1,4 +1,4 @@
-# Partition floorplan: outline from the synthesized area
+# Partition floorplan: the frozen outline and the banks
 
 source [file dirname [info script]]/../common/settings.tcl
 source $flow_dir/common/scan.tcl
@@ -34,37 +34,13 @@ if {$macro_count != 16} {
   error "Floorplan: $macro_count macros, expected the 16 banks"
 }
 
-# Outline
-# The core holds the cells at the target utilization beside the banks:
-#   A = cell_area / utilization + macro_area.
-# The top stacks two partitions with a channel between them on each side of
-# its column, and must come out at top_aspect, so with m the core margin
-#   2 (W + 2 m) + column_width = top_aspect (2 (H + 2 m) + channel_height),
-# which with A = W H gives a quadratic in H.
-set core_area [expr {$cell_area / $stripe_utilization + $macro_area}]
-set shape [expr {$top_aspect * $channel_height - $column_width + 4 * $core_margin * ($top_aspect - 1)}]
-set height [expr {(-$shape + sqrt($shape * $shape + 16.0 * $top_aspect * $core_area)) / (4.0 * $top_aspect)}]
-
-# The height is a whole number of rows and the width of sites. Of the two
-# heights either side, the one that leaves the top's column nearest its
-# plan wins, as long as the column still holds a table.
-set height_step 0.27
-set site_width 0.054
-set best {}
-foreach rounded [list [expr {floor($height / $height_step)}] [expr {ceil($height / $height_step)}]] {
-  set candidate [expr {$rounded * $height_step}]
-  set candidate_width [expr {ceil($core_area / $candidate / $site_width) * $site_width}]
-  set column [expr {$top_aspect * (2 * ($candidate + 2 * $core_margin) + $channel_height)
-                    - 2 * ($candidate_width + 2 * $core_margin)}]
-  set miss [expr {abs($column - $column_width)}]
-  if {$column >= $column_min && ($best eq {} || $miss < [lindex $best 0])} {
-    set best [list $miss $candidate $candidate_width]
-  }
-}
-if {$best eq {}} {
-  error "Floorplan: no partition height leaves the top a column of $column_min um"
-}
-lassign $best miss height width
+# Outline, frozen with the RTL: a core of 244.674 x 127.980 um. It was sized
+# from the synthesis of the frozen RTL, so that the core held the cells at the
+# target utilization beside the banks (A = cell_area / utilization +
+# macro_area) and the top came out at top_aspect round its column. Later RTL
+# changes keep it, and the utilization at start moves instead.
+set width 244.674
+set height 127.980
 
 # Two rows of eight banks, their columns leaving five equal gaps: four
 # channels between facing pins and the strip along the pin edge.
