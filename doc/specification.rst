@@ -651,8 +651,11 @@ and 6,254 at the top sit directly after a register.
 
 The RTL is frozen at commit ``54318b0``: the sign-off runs of both levels
 called for no change to it. A later change needs a reason from a report, a
-review or a failing test. The outlines below come from the layout at 63%
-starting utilization and are fixed from the freeze on (all in um):
+review or a failing test. The one since is the ring segment's status load
+("Transfer"), mended in every build for a failing test. The outlines below
+come from the layout at 63% starting utilization and are fixed from the
+freeze on, so a later change moves the utilization at start instead (all in
+um):
 
 ==========  ====================  ============================  ===========
 level       die                   core                          die area
