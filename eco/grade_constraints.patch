@@ -40,7 +40,17 @@ diff -ruN a/flow/drv_top.func.sdc b/flow/drv_top.func.sdc
  
  # clk and ring_clk have no phase relation. Their crossings stay timed (-allow_paths)
  # so that the bounds below apply.
-@@ -79,8 +79,14 @@
+@@ -75,12 +75,23 @@
+ }
+ 
+ # pixel streams
+-port_delay input $clk_edge [budget 300 $clk_period] [get_ports {pix_*_valid pix_*_data*}]
++# The chip counts the 300 ps from the block's mean arrival, which flat timing
++# takes from the partitions' registers, and in the grade's layouts it arrives
++# up to about 20 ps after the top's own mean. The pixel inputs keep 20 ps in
++# hand here, as the outputs keep their margin below.
++set flat_input_margin [expr {[info exists ::flat_timing] ? 0 : 20}]
++port_delay input $clk_edge [budget [expr {300 + $flat_input_margin}] $clk_period] [get_ports {pix_*_valid pix_*_data*}]
  port_delay output $clk_edge [budget 330 $clk_period] [get_ports pix_*_ready]
  
  # detector stream and shifts
