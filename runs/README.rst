@@ -481,6 +481,51 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - n/a
      - ``det_data`` paths; dropped
+   * - ring repair, CI on a clean clone of ``713d33d`` (``ring.rst``)
+     - drv_top-1500
+     - routed; the grade top's layout check fails, every other level routes and passes
+     - -14.5
+     - -304.3
+     - n/a
+     - none
+     - 0
+     - ``det_data`` paths from head copies placed 60 um west
+   * - ring repair, ``make signoff RECORD=1`` of ``713d33d`` (``ring.rst``)
+     - drv_stripe
+     - sign-off fails on ``goals``; run stopped
+     - +30.2 (sign-off)
+     - 0
+     - n/a
+     - none
+     - 0
+     - die 31,731 um2 against 31,718
+   * - grade top, outputs 30 ps in hand in the top's view (``ring.rst``)
+     - drv_top-1500
+     - routed; sign-off ``--only slack`` passes
+     - +10.4 (sign-off +16.9)
+     - 0
+     - +10.7 (sign-off +10.5)
+     - none
+     - 0
+     - flat SS +10.3, FF hold +10.0
+   * - frozen outline, CI on a clean clone of ``9a162d8`` (``ring.rst``)
+     - all
+     - routed at every level; "ci: 50 passed, 0 failed"
+     - grade top +11.6
+     - 0
+     - n/a
+     - none
+     - 0
+     - grade flat SS -4.3 on pixel inputs
+   * - grade top, pixel inputs 20 ps in hand in the top's view (``ring.rst``)
+     - drv_top-1500
+     - routed; build of ``912ce41``
+     - +10.4
+     - 0
+     - n/a
+     - none
+     - 0
+     - flat SS +10.5, FF hold +8.7
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

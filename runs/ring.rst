@@ -1,0 +1,150 @@
+==========================
+Configuration ring repair
+==========================
+
+Two faults of the configuration ring were mended in every build, and every
+build was laid out again from synthesis with the repair.
+
+Status load
+===========
+
+Each ring segment loads the status that the clk side captured into its status
+field when the update's acknowledge comes back. The load overwrote the field
+whatever the ring had shifted since the update, so a host that shifted the
+next image within about four ``ring_clk`` cycles of an update, or while the
+acknowledge waited for the end of a ``rst_n`` or for a stopped ``clk``, got
+bits of its image changed. The segment now keeps a ``moved`` flag, set by
+every shift and cleared when an update is accepted, and loads the status only
+while it is clear and the ring is not shifting (``rtl/drv_ring_segment.sv``).
+Every segment is this module, so the top and all four partitions take it in
+every build.
+
+The ring's unit bench (``make unit-top``, now a CI step, and ``make
+grade-unit-top`` on the grade's copy) checks each image bit for bit:
+
+=================================================  ================  =========
+case                                               before            after
+=================================================  ================  =========
+full image 0 idle cycles after an update           2 bits changed    pass
+scoped image 0 idle cycles after an update         3 bits changed    pass
+scoped image 1 idle cycle after an update          1 bit changed     pass
+full and scoped, 1 to 3 idle cycles, other cases   pass              pass
+full image during a 55 ns ``rst_n``                4 bits changed    pass
+full image with ``clk`` stopped across the update  43 bits changed   pass
+=================================================  ================  =========
+
+After the repair the bench passes with 3,483 checks at seeds 1 to 4, and the
+locked bench passes every run at both levels of every build (CI, and the
+sign-off runs below).
+
+Ring budgets
+============
+
+Stripe S's ``ring_sdo`` drives stripe S + 1's ``ring_sdi`` without a register
+between, and the partition budgeted both at 2.2 ns against the 5 ns
+``ring_clk``. An output that meets 2.2 ns may leave 2.8 ns after the clock,
+while the next input is assumed to arrive by 2.2 ns, so the two budgets left
+-0.6 ns for the top's wire. ``ring_sdo`` now leaves between 0.1 and 1.0 ns
+after the partition's mean ``ring_clk`` arrival in both modes, which leaves
+the top 1.2 ns for the wire and the clock difference on each hop, and 0.1 ns
+of clock difference for hold. The partition's sign-off configuration holds
+the SDC to it.
+
+In the frozen partition's sign-off run of the release run below, at SS,
+``ring_sdo`` leaves 0.48 ns after the mean arrival (slack +0.50 ns against
+the 1.0 ns), behind nine hold buffers that the flow added for the 0.1 ns at
+FF, where every output of the partition holds by at least +51.7 ps.
+
+Outline
+=======
+
+The first sign-off run after the repair (``make signoff RECORD=1`` in a
+clean clone of ``713d33d``) failed the frozen partition on the locked
+outline::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 31731 (at most 31718)
+
+The partition's floorplan sized the outline anew from each synthesis, and
+the repair's cells (12,656.4 um2 against 12,648.4) made the die two sites
+wider, 245.862 um instead of 245.754 um. The spare base and the grade take
+their outlines from this one, so all three would have moved. The floorplan
+now sets the outline that was frozen with the RTL, and the utilization at
+start moves instead (63.0%). The run was stopped and started again from a
+clean clone of the fix, ``9a162d8``.
+
+Speed grade top
+===============
+
+CI on a clean clone of ``713d33d`` (the repair with its budgets) printed "ci:
+49 passed, 1 failed" after 1,741 s. Every layout routed, and every check
+passed but the grade top's layout check, at -14.5 ps of setup against the
+detector outputs' 390 ps (330 ps and the 60 ps that the top's own view kept
+in hand for flat timing):
+
+::
+
+    FAIL drv_top-1500: setup_slack_ps -14.5
+
+The paths were ``det_data`` from the packer's head copies
+``output_select[0]`` to ``[3]``, which the placer had put at x 317 to 325
+um, 60 um west of where the release's build had them (375 to 384 um). The
+mux behind each copy followed them, and the data path to the east pins grew
+by 22 ps. The ring repair changed no RTL of the packer. It changed the top's
+ring segment, and the placement moved with the netlist.
+
+Two fixes were tried on this layout before the margin was changed:
+
+- Letting the repair after routing spend more area for each picosecond left
+  the worst path at -14.5 ps: the paths had no step left that gained.
+- Keeping the packer's output stage east of x = 370 um put the head copies
+  back, but the placer then took ``u_pack.beat_ready`` into the column, and
+  ``det_ready`` to it read -161 ps after the tree. Dropped.
+
+The outputs now keep 30 ps in hand in the top's own view instead of 60. The
+margin exists for flat timing, which checks the detector's real 330 ps from
+the block's mean arrival and reads these outputs worse, because its
+reference register sits in a partition and shares less of the packer's clock
+path (14.1 ps of reconvergence credit on ``det_data[68]`` in flat timing,
+against 37.4 ps on ``det_data[23]`` in the top's view of the failing layout).
+With 30 ps:
+
+===============================  ==================  ==================
+figure                           60 ps in hand       30 ps in hand
+===============================  ==================  ==================
+flow, routed, setup at SS        -14.5 ps            +10.4 ps
+sign-off slack check, setup      not run             +16.9 ps
+sign-off slack check, hold       not run             +10.5 ps
+flat timing, SS setup / FF hold  not run             +10.3 ps / +10.0 ps
+===============================  ==================  ==================
+
+Flat timing's worst path is now ``det_data[68]`` from
+``u_pack.output_data[0][68]``, at +10.3 ps against 330 ps. These figures are
+of the layouts of ``2411100``, whose partition had the outline that was sized
+anew (see "Outline").
+
+With the frozen outline (CI on a clean clone of ``9a162d8``: "ci: 50 passed,
+0 failed"), the grade top routed at +11.6 ps, but flat timing missed on the
+pixel inputs::
+
+    SS func setup worst     -4.3 ps  total       -9.4 ps  FAIL
+
+from ``pix_test_data[30]`` to ``u_join.u_test.out_data[30]``. The chip's 300
+ps count from the block's mean arrival, which flat timing takes from the
+partitions' registers, and here it came about 19 ps after the top's own
+(the partitions' sinks at 445.9 to 481.8 ps, the top's at 433.3 to 452.5 ps).
+The pixel inputs now keep 20 ps in hand in the top's own view as well
+(``912ce41``):
+
+===============================  ==================  ==================
+figure                           inputs 300 ps       inputs 320 ps
+===============================  ==================  ==================
+flow, routed, setup at SS        +11.6 ps            +10.4 ps
+flat timing, SS setup            -4.3 ps             +10.5 ps
+flat timing, FF hold             +9.5 ps             +8.7 ps
+===============================  ==================  ==================
+
+In that flat run the four partitions' ``ring_clk`` sinks lie between 207.0
+and 212.3 ps at SS, so the receiving partition of a direct ring hop is at
+most 5.3 ps later than the sending one, against the 0.1 ns that its budget
+leaves for hold.
