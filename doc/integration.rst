@@ -558,13 +558,11 @@ detector and shift outputs, 2.2 ns on the ring ports against ``ring_clk``,
 and 30% of the period on scan ports in functional mode. Inside, a partition
 output leaves its pin by 250 ps after the partition's mean clock arrival (an
 output delay of 416.6 ps at 666.6 ps) and an input may arrive 400 ps after
-it, as at 1.35 GHz. The top's constraints give the detector and shift
-outputs 390 ps of output delay against the top's own mean arrival, 60 ps in
-hand, because the first layouts of the grade met that view while flat timing,
-which counts the plain 330 ps from the block's mean, missed by 11.9 ps. In
-the released build the two references arrive within 2 ps of each other at
-SS, and flat timing reads +49.8 ps on ``det_data[0]`` and +80.4 ps on
-``shift_data[0]``. The detector stream sees one change of timing, not of
+it, as at 1.35 GHz. Against the top's own mean arrival, the top's
+constraints give the detector and shift outputs 360 ps of output delay and
+the pixel inputs 320 ps of input delay, 30 ps and 20 ps in hand, so that the
+layout leaves room for flat timing, which counts the plain 330 ps and 300 ps
+from the block's mean. The detector stream sees one change of timing, not of
 behaviour. ``det_valid`` and ``det_data`` now come through a select behind
 the registers, driven by eight copies of the buffer's head register, which
 takes part of the time that the output budget leaves. The shift outputs come

@@ -838,12 +838,14 @@ The shift outputs are registered once more after the solver, so
 order of the shifts are unchanged, and the partitions' own copy of each shift
 (``solve_shift_valid``) keeps its timing, so the round trip does not change.
 
-The detector counts its 330 ps from the block's mean clock arrival, where the
-partitions' registers weigh most, while the top's own view counts from the
-mean of the top's registers. The first layouts of the grade met the top's
-view and missed flat timing by 11.9 ps, so the top's constraints give the
-detector and shift outputs 390 ps of output delay, 60 ps in hand. Flat
-timing across both levels checks the plain 330 ps from the block's mean.
+The chip counts the port budgets from the block's mean clock arrival, where
+the partitions' registers weigh most, while the top's own view counts from
+the mean of the top's registers. Flat timing reads the outputs worse than
+that view, and the inputs too where the partitions' clocks come later than
+the top's, so the top's constraints keep 30 ps in hand on the detector and
+shift outputs (360 ps of output delay) and 20 ps on the pixel inputs (320
+ps of input delay). Flat timing across both levels checks the plain 330 ps
+and 300 ps from the block's mean.
 
 In the partition, the registers behind the input pins are kept in the 12 um
 strip at the pin edge with the output registers, as the releases before
