@@ -37,18 +37,19 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "*.fitted_weak*", "*.pending_weak*", "*.rs_weak*", "*.weak_delay*",
   "u_ring.floor_level*", "u_ring.u_segment.config_held*",
-  "_082145_", "_082147_", "_082149_", "_082450_", "_082451_", "_082452_",
-  "_082453_", "_082454_", "_082455_", "_082456_", "_082457_", "_082458_",
-  "_082459_", "_082460_", "_082461_", "_082462_", "_082463_", "_082464_",
-  "_082465_", "_082466_", "_082467_", "_082468_", "_082469_", "_082470_",
-  "_082471_", "_082472_", "_082473_", "_082474_", "_082475_", "_082476_",
-  "_082477_", "_082478_", "_082479_", "_082480_", "_082481_", "_082482_",
-  "_082483_", "_082484_", "_082485_", "_082486_", "_082487_", "_082488_",
-  "_082489_", "_082490_", "_082491_", "_082492_", "_082493_", "_082494_",
-  "_082495_", "_082496_", "_082497_", "_082498_", "_082499_", "_082500_",
-  "_082501_", "_082502_", "_082503_", "_082504_", "rebuffer18236", "rebuffer18281",
-  "rebuffer20", "rebuffer3375", "rebuffer3377", "rebuffer3378", "rebuffer3379", "rebuffer3381",
-  "rebuffer3386",
+  "_082527_", "_083238_", "_083239_", "_083240_", "_083241_", "_083242_",
+  "_083244_", "_083245_", "_083246_", "_083247_", "_083248_", "_083249_",
+  "_083250_", "_083251_", "_083252_", "_083253_", "_083254_", "_083255_",
+  "_083256_", "_083257_", "_083258_", "_083259_", "_083260_", "_083261_",
+  "_083262_", "_083263_", "_083264_", "_083265_", "_083266_", "_083267_",
+  "_083268_", "_083269_", "_083270_", "_083271_", "_083272_", "_083273_",
+  "_083274_", "_083275_", "_083276_", "_083277_", "_083278_", "_083279_",
+  "_083280_", "_083281_", "_083282_", "_083283_", "_083284_", "_083285_",
+  "_083286_", "_083287_", "_083288_", "_083289_", "_083290_", "_083291_",
+  "_083292_", "_083293_", "_083294_", "_083295_", "rebuffer15943",
+  "rebuffer3839", "rebuffer435", "rebuffer436", "rebuffer440", "rebuffer442",
+  "rebuffer444", "rebuffer445", "rebuffer446", "rebuffer449", "rebuffer4972",
+  "rebuffer4973", "rebuffer7702", "remap7046"
 ]
 reason = "the arbitration change keeps the partition's outline, pins and macro placement, so the top and its four instances stay as they are; it adds 66 registers and removes the gates of the old vote that lost their loads, and no other cell moves or goes"
 
