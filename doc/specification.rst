@@ -585,16 +585,18 @@ Size, floorplan and clocking
 ``LANES`` is the sizing parameter in ``drv_pkg``, accepted 1 to 3. The plan
 took LANES = 2 and estimated 65,000 cells per partition and 27,000 at the top.
 The design is built with LANES = 1, the value nearest the estimate. Synthesis
-gives 77,841 cells per partition, 20% over the estimate, and 29,404 at the top,
-9% over, both within the ceiling of twice the estimate. These counts leave out
-the SRAMs and, at the top, the partitions (with them the synthesis log counts
-77,857 and 29,410). At LANES = 2 the partition synthesized to 105,270 cells, on
+gives 78,121 cells per partition, 20% over the estimate, and 29,295 at the top,
+9% over, both within the ceiling of twice the estimate (the release run of
+the repaired design). These counts leave out the SRAMs and, at the top, the
+partitions. At LANES = 2 the partition synthesized to 105,270 cells, on
 the RTL just before the freeze, in which the partition's port registers still
 had load enables (run record "Synthesis at LANES = 1 to 3").
 
-The tables count the cells of each part in the synthesized netlists. A register
-counts under its own part, and a gate under the registers that it feeds, split
-evenly where it feeds several parts. Figures are rounded to tens.
+The tables count the cells of each part in the synthesized netlists of the
+frozen RTL, before the ring repair, which came to 77,841 and 29,404 cells. A
+register counts under its own part, and a gate under the registers that it
+feeds, split evenly where it feeds several parts. Figures are rounded to
+tens.
 
 ===============================================  ======  =========
 partition                                        cells   registers
@@ -677,9 +679,10 @@ The plan's sizing, for reference: with 65,000 cells of about 0.13 um2 and 16 mac
 (8,450 / 0.63) + 11,236 = 24,650 um2, for example 244 x 128 um. Two partitions
 stacked with a 12 um channel are 268 um high; two such stacks either side of a
 top column of about 30 um give a block of about 540 x 270 um, a 2:1 rectangle.
-As built, the partition's 77,841 cells take 11,440 um2 after synthesis, about
-0.147 um2 each, and placement with its buffers brings them to 91,060 cells and
-13,478 um2 (sign-off run of the partition), within the outline above.
+As built, the partition's 78,121 cells take 11,448 um2 after synthesis, about
+0.147 um2 each, and placement with its buffers brings them to 90,269 cells and
+13,473 um2 (sign-off run of the partition in the release run), within the
+outline above.
 
 Inside a partition the 16 banks form two rows of eight along the north and
 south edges, paired back to back so that each pair's pins face a channel that
