@@ -148,3 +148,44 @@ In that flat run the four partitions' ``ring_clk`` sinks lie between 207.0
 and 212.3 ps at SS, so the receiving partition of a direct ring hop is at
 most 5.3 ps later than the sending one, against the 0.1 ns that its budget
 leaves for hold.
+
+Release run of release 1.0
+==========================
+
+One ``make signoff RECORD=1`` ran in a clean clone of ``9a162d8`` beside the
+locked limits, with an empty build folder. Its verdicts, and the project's
+checks that failed::
+
+    SIGNOFF PASS drv_stripe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+    SS func setup worst     -2.2 ps  total       -2.2 ps  FAIL
+    SIGNOFF FAIL drv_stripe-eco (not signed off): 26 passed; failed: frozen, slack, clocks; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL drv_top-eco (not signed off): 26 passed; failed: levels; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: failed: flat-timing eco-signoff
+
+The changed top failed ``levels`` only, because the changed partition's
+report says FAIL. Flat timing of the changed build read +3.0 ps at SS and
++5.8 ps of hold at FF.
+
+Three misses are new with the repaired layouts, and ``signoff/pending`` lists
+them with their causes:
+
+- Flat timing of the frozen build, -2.2 ps on ``det_data[53]``. The top's own
+  view met it (+27.1 ps of setup in its sign-off). The block's mean arrival,
+  from which the detector's 330 ps count, is pulled early by the partitions'
+  clocks (400.3 to 428.4 ps at SS against the top's 425.1 to 441.8 ps), so
+  flat timing leaves the outputs less. In the development folder, the frozen
+  top with 30 ps in hand on these outputs, as the speed grade keeps, routed
+  at +27.9 ps and read +19.9 ps in flat timing at SS and +8.5 ps of hold at
+  FF. It was not landed, since it lays every top out again after this run.
+- Hold of the changed partition, -6.2 ps on ``wr_apron_data[22]`` to
+  ``apron_data[22]``, and its clock slew, 62.0 ps at TT on three pins. The
+  layout ECO clocks each new register from the least loaded leaf within 15
+  um, and near the ring segment eight of the floor registers went to one
+  leaf, 47 to 55 sinks. Its edge came later and slower, and the ECO repairs
+  only new cells and the nets that it edits. The flow's own extraction read
+  +1.9 ps of hold, under its 8 ps margin.
+- The changed partition's ``frozen`` check named the 67 gates that the ECO
+  removed from the old frozen netlist, which the new synthesis names
+  otherwise. The list now comes from the ECO stage's report of this build (72
+  cells), and ``--only frozen`` passes on the same layout (7 of 7).
