@@ -159,39 +159,31 @@ insertion, 60 ps of skew inside a partition and 120 ps across the block
 may stop; a ring transfer in flight completes once both run again.
 
 The table gives the insertion delay from the block pin to every flip-flop and
-SRAM clock pin (72,796 sinks of ``clk``, the 66 SRAMs among them, and 627 of
+SRAM clock pin (72,796 sinks of ``clk``, the 66 SRAMs among them, and 632 of
 ``ring_clk``). The figures are the late latencies of the flat timing run across
 both levels (``make flat-timing``, functional mode), with the 5% late derate
-of the SDC. We ran it on the current routed netlists and parasitics of both
-levels, and its worst figures equal those of the recorded sign-off run.
+of the SDC, in the release run of commit ``9a162d8``.
 
 ============  ======  ============  =========  ===========  ==============
 clock         corner  least (ps)    most (ps)  skew, block  skew, one
                                                (ps)         partition (ps)
 ============  ======  ============  =========  ===========  ==============
-``clk``       SS      364.9         417.1      52.2         46.4
-``clk``       TT      270.9         317.6      46.7         40.7
-``clk``       FF      219.0         262.5      43.5         37.4
-``ring_clk``  SS      189.7         205.1      15.3         2.6
-``ring_clk``  TT      144.0         155.1      11.1         2.1
-``ring_clk``  FF      118.6         127.3      8.7          1.9
+``clk``       SS      400.3         441.8      41.5         20.7
+``clk``       TT      303.4         333.3      29.9         21.2
+``clk``       FF      249.0         278.2      29.2         22.0
+``ring_clk``  SS      238.9         258.2      19.3         1.4
+``ring_clk``  TT      181.7         193.0      11.3         1.7
+``ring_clk``  FF      150.3         157.4      7.1          1.8
 ============  ======  ============  =========  ===========  ==============
 
-For hold the early arrivals matter. With the 5% early derate the earliest
-``clk`` sink sees the edge 313.2 ps after the pin at SS, 234.7 ps at TT and
-190.4 ps at FF (same runs). The mean late arrival over the whole block is
-384.0 ps at SS, 290.6 ps at TT and 238.9 ps at FF.
-
-The TT rows come from the flat timing run's typical sessions, added after
-the release run and run on its routed databases (commit ``0951a8e``). Setup
-and hold at TT are met there too (+116.3 ps and +2.1 ps in the functional
-mode).
+The partitions' ``clk`` sinks come earlier than the top's (400.3 to 428.4 ps
+against 425.1 to 441.8 ps at SS). For hold the early arrivals matter, and the
+flat run's reports list every sink (``build/flat/*/clock_sinks.txt``).
 
 In the changed build, with its new registers on the scan chains, the flat
 run (``make eco-flat-timing``, reports in ``build/eco/flat/``) gave ``clk``
-365.4 to 417.1 ps at SS, 271.3 to 317.5 ps at TT and 219.3 to 262.4 ps at
-FF, with 51.7, 46.2 and 43.1 ps of skew across the block, and ``ring_clk``
-190.9 to 205.1 ps, 144.9 to 155.1 ps and 119.3 to 128.4 ps.
+400.4 to 441.8 ps at SS, 303.8 to 336.9 ps at TT and 249.4 to 281.8 ps at
+FF, with 41.4, 33.1 and 32.4 ps of skew across the block.
 
 The constraints assume that a BUFx4_ASAP7_75t_R drives each clock pin.
 
@@ -199,10 +191,11 @@ Port budgets
 ============
 
 Port budgets count from the mean clock arrival at the block's registers, not
-from the edge at the clock pin. At SS that arrival is about 385 ps after the
-edge at the ``clk`` pin, at TT 289 ps and at FF 236 ps (mean over the top's
-own registers, sign-off run of ``drv_top-eco``). So an input budget of 300 ps
-asks for data at the pin by about 685 ps after the ``clk`` edge at SS. Every
+from the edge at the clock pin. At SS that arrival is about 409 ps after the
+edge at the ``clk`` pin, at TT 308 ps and at FF 251 ps (mean over the top's
+own registers, sign-off run of ``drv_top`` in the release run of
+``9a162d8``). So an input budget of 300 ps asks for data at the pin by about
+709 ps after the ``clk`` edge at SS. Every
 minimum delay is 0. The budgets are those of the locked limits of the top and
 of ``flow/drv_top.func.sdc``, and both sign-off runs of the top hold them.
 
@@ -450,9 +443,9 @@ The M8 and M9 straps of the two rails keep 1.1 um between them. The partitions
 take their supply on M6 pins that the top's M7 straps meet (``flow/top/pdn.tcl``
 and ``flow/stripe/pdn.tcl``).
 
-The block draws 615.7 mW at TT on the workload, about 880 mA on each rail at
-0.7 V, 13.3 mA a VDD bump and 16.0 mA a VSS bump (sign-off run of ``drv_top``,
-each partition at its own run's 145.9 mW). The changed build draws 616.4 mW.
+The block draws 616.3 mW at TT on the workload, about 880 mA on each rail at
+0.7 V (sign-off run of ``drv_top`` in the release run of ``9a162d8``, each
+partition at its own run's 146.2 mW). The changed build draws 617.3 mW.
 These are averages over the workload, from an activity run without cell
 delays. No figure at SS
 or FF and no peak current were measured.
@@ -464,22 +457,21 @@ top's own cells):
 ==============================  =====  =====  =====  ======================================
 share                           limit  VDD    VSS    check
 ==============================  =====  =====  =====  ======================================
-inside a partition              1%     0.27%  0.23%  sign-off IR check of ``drv_stripe``
-bumps to partition pins         2%     0.97%  1.21%  ``make grid-drop``
-both                            3%     1.24%  1.48%  ``make grid-drop``
-inside a partition, changed     1%     0.33%  0.24%  sign-off IR check of ``drv_stripe-eco``
-bumps to pins, changed          2%     0.97%  1.21%  ``make eco-grid-drop``
-both, changed                   3%     1.30%  1.54%  ``make eco-grid-drop``
+inside a partition              1%     0.27%  0.38%  sign-off IR check of ``drv_stripe``
+bumps to partition pins         2%     0.97%  1.22%  ``make grid-drop``
+both                            3%     1.35%  1.60%  ``make grid-drop``
+inside a partition, changed     1%     0.30%  0.40%  sign-off IR check of ``drv_stripe-eco``
+bumps to pins, changed          2%     0.97%  1.22%  ``make eco-grid-drop``
+both, changed                   3%     1.37%  1.62%  ``make eco-grid-drop``
 ==============================  =====  =====  =====  ======================================
 
-The worst VSS point of the top lies at the south-east corner, (541.2, 2.6),
-at 8.47 mV. ``make grid-drop`` solves each rail's M6 to M9 grid from the
-routed top as a resistor network with the kit's sheet and via resistances,
-feeds each partition along its M6 pins and holds the bump feed points at the
-supply. It leaves out the drop below M6 of the top's own cells (run record
-"IR drop at the top"). We ran it again on the current routed top, with the
-top's own cells at the power of the ``drv_top-eco`` sign-off run on the same
-top layout, and it gave the same figures and 879.6 mA drawn on each rail. The sign-off command's own IR check of the top reads 5.9%
+In the release run the worst VSS point of the top lies at the north edge of
+the column, (296.5, 264.4), at 8.54 mV, with 880.5 mA drawn on each rail.
+``make grid-drop`` solves each rail's M6 to M9 grid from the routed top as a
+resistor network with the kit's sheet and via resistances, feeds each
+partition along its M6 pins and holds the bump feed points at the supply. It
+leaves out the drop below M6 of the top's own cells (run record "IR drop at
+the top"). The sign-off command's own IR check of the top reads 5.9%
 on VDD and 5.7% on VSS, because it takes each partition's whole current in at
 one M1 node at its centre. That item stays open as a fault of the command.
 
@@ -609,9 +601,11 @@ The SRAM has a typical view only, so these figures are estimates:
 Not signed off
 ==============
 
-The partition's sign-off run passes in every build, the release 1.1 builds
-and the speed grade included. The block is open on these items, at every
-top, which the
+The frozen partition's sign-off run passes. The changed partition's failed
+in the release run after the ring repair, on the hold and clock slew of one
+clock leaf that its layout ECO loaded, and the release 1.1 builds and the
+speed grade were signed off before the repair and not since. The block is
+open on these items, which the
 sign-off's list of open items and the project overview ("Closed and open")
 name:
 
@@ -625,6 +619,9 @@ top, the command's IR check                5.9% and 5.7% against 2% (6.61% and 6
                                            grade), from a one-node model of each partition; ``make
                                            grid-drop`` and its counterparts stand in and pass
 speed grade, utilization at start          64.9% against 63% in the fixed outline
+frozen build, flat timing                  -2.2 ps of setup at SS on ``det_data[53]``
+changed partition, hold and clock slew     -6.2 ps at FF on ``wr_apron_data[22]``, 62.0 ps at
+                                           TT on three clock pins of one leaf
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
 =========================================  ========================================================
