@@ -90,10 +90,13 @@ while {[llength $waiting] > 0} {
   set waiting $still
 }
 
-# Clock of each new register: the least loaded leaf of its peers' clock
-# tree within 15 um, else its nearest peer's leaf. Hanging every new register
-# on its nearest peer's leaf took one leaf from 50 to 77 sinks, past the
-# clock slew limit.
+# Clock of each new register: a leaf of its peers' clock tree within 15 um,
+# with the fewest new sinks and then the fewest sinks, else within 30 or
+# 60 um, else its nearest peer's leaf. A wider circle is searched while every
+# leaf in the narrower one has its three new sinks. Hanging every new register
+# on its nearest peer's leaf took one leaf from 50 to 77 sinks, past the clock
+# slew limit, and taking only the least loaded leaf put eight of the ring
+# segment's floor registers on one leaf, whose slew went to 62 ps.
 proc eco_clock_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -108,10 +111,24 @@ proc eco_clock_root {net} {
   }
 }
 
-set leaf_radius [ord::microns_to_dbu 15]
+proc eco_key_less {key other} {
+  foreach value $key other_value $other {
+    if {$value != $other_value} {
+      return [expr {$value < $other_value}]
+    }
+  }
+  return 0
+}
+
+proc eco_is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+set new_sinks_per_leaf 3
+set leaf_radii [lmap radius {15 30 60} { ord::microns_to_dbu $radius }]
 set frozen_register_clocks {}
 foreach inst [$block getInsts] {
-  if {[dict exists $frozen_cells [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+  if {[dict exists $frozen_cells [$inst getName]] && [eco_is_register $inst]} {
     set clock [[$inst findITerm CLK] getNet]
     if {$clock ne "NULL"} {
       lappend frozen_register_clocks [concat [eco_centre $inst] [list $clock]]
@@ -119,6 +136,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leaves of the input ports' first registers take no new sinks. Their arrival
+# sets the hold of the port budgets, which the frozen layout meets by about
+# 1 ps at sign-off (wr_apron_data to apron_data), and eight new sinks on such
+# a leaf made that -6 ps. The search follows the input buffers and the hold
+# buffers to the registers' D pins, and leaves out the clock ports themselves.
+set clock_roots [dict create]
+foreach entry $frozen_register_clocks {
+  dict set clock_roots [eco_clock_root [lindex $entry 2]] 1
+}
+set port_leaves [dict create]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [dict exists $clock_roots $net]} {
+    continue
+  }
+  set nets [list $net]
+  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[eco_is_register $inst]} {
+          if {[[$iterm getMTerm] getName] ne "D"} {
+            continue
+          }
+          set clock [[$inst findITerm CLK] getNet]
+          if {$clock ne "NULL"} {
+            dict set port_leaves $clock 1
+          }
+        } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+}
+puts "ECO: [dict size $port_leaves] clock leaves of input port registers take no new sinks"
+
+set new_sinks [dict create]
 foreach inst $eco_new_registers {
   lassign [eco_centre $inst] x y
   set nearest ""
@@ -134,27 +194,42 @@ foreach inst $eco_new_registers {
   }
   set clock [[$nearest findITerm CLK] getNet]
   set root [eco_clock_root $clock]
-  set best_sinks [llength [$clock getITerms]]
-  set best_distance $nearest_distance
-  foreach entry $frozen_register_clocks {
-    lassign $entry rx ry leaf
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance > $leaf_radius || $leaf eq $clock} {
-      continue
+  set chosen ""
+  foreach radius $leaf_radii {
+    set chosen ""
+    foreach entry $frozen_register_clocks {
+      lassign $entry rx ry leaf
+      set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+      if {$distance > $radius || [dict exists $port_leaves $leaf]} {
+        continue
+      }
+      set added [expr {[dict exists $new_sinks $leaf] ? [dict get $new_sinks $leaf] : 0}]
+      set sinks [expr {[llength [$leaf getITerms]] - 1 - $added}]
+      set key [list $added $sinks $distance]
+      if {$chosen ne "" && ![eco_key_less $key $best_key]} {
+        continue
+      }
+      if {[eco_clock_root $leaf] ne $root} {
+        continue
+      }
+      set chosen $leaf
+      set best_key $key
     }
-    set sinks [llength [$leaf getITerms]]
-    if {$sinks > $best_sinks || ($sinks == $best_sinks && $distance >= $best_distance)} {
-      continue
+    if {$chosen ne "" && [lindex $best_key 0] < $new_sinks_per_leaf} {
+      break
     }
-    if {[eco_clock_root $leaf] ne $root} {
-      continue
-    }
-    set clock $leaf
-    set best_sinks $sinks
-    set best_distance $distance
   }
-  eco_connect $inst CLK $clock
-  puts "ECO: [$inst getName] clocked from [$clock getName] ($best_sinks sinks before), near [$nearest getName]"
+  if {$chosen ne ""} {
+    set best_sinks [expr {[lindex $best_key 0] + [lindex $best_key 1]}]
+  }
+  if {$chosen eq ""} {
+    set chosen $clock
+    set best_sinks [expr {[llength [$clock getITerms]] - 1}]
+    puts "ECO: no free leaf within [ord::dbu_to_microns [lindex $leaf_radii end]] um of [$inst getName]"
+  }
+  dict incr new_sinks $chosen
+  eco_connect $inst CLK $chosen
+  puts "ECO: [$inst getName] clocked from [$chosen getName] ($best_sinks sinks before), near [$nearest getName]"
 }
 global_connect
 
