@@ -66,7 +66,7 @@ build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.g
 endef
 
 $(eval $(call pnr_level,drv_stripe,stripe,,flow/stripe/floorplan.tcl,flow/stripe/pins.tcl,flow/common/global_place.tcl,,flow/common/cts.tcl))
-$(eval $(call pnr_level,drv_top,top,$(STRIPE_VIEW_FILES) build/drv_stripe/final.gds,flow/top/floorplan.tcl,flow/top/pins.tcl,flow/common/global_place.tcl,,flow/common/cts.tcl))
+$(eval $(call pnr_level,drv_top,top,$(STRIPE_VIEW_FILES) build/drv_stripe/final.gds,flow/top/floorplan.tcl,flow/top/pins.tcl,flow/common/global_place.tcl,,flow/common/cts.tcl,flow/top/detail_route.tcl))
 
 # Partition views for the top from a routed partition: the abstract, and
 # one Liberty file per corner, each written in a session of its own
