@@ -526,6 +526,24 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - flat SS +10.5, FF hold +8.7
+   * - layout ECO with at most three new sinks a leaf (``ring.rst``)
+     - drv_stripe-eco
+     - routed; sign-off ``--only slack,clocks,frozen`` passes
+     - +20.0 (sign-off +30.0)
+     - 0
+     - +8.4 (sign-off +0.5)
+     - none
+     - 0
+     - 641 cells added; clock slew 53.8 ps
+   * - frozen top, outputs held 40 ps under budget by the repair after routing (``ring.rst``)
+     - drv_top
+     - routed
+     - +17.6
+     - 0
+     - +10.7
+     - none
+     - 0
+     - flat SS +7.6, FF hold +8.5
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

@@ -189,3 +189,82 @@ them with their causes:
   removed from the old frozen netlist, which the new synthesis names
   otherwise. The list now comes from the ECO stage's report of this build (72
   cells), and ``--only frozen`` passes on the same layout (7 of 7).
+
+Repair of the release run's misses
+==================================
+
+Clock leaves of the layout ECO
+------------------------------
+
+The layout ECO (``flow/eco/patch.tcl``) now lets a clock leaf take at most
+three of the new registers before it searches a wider circle (15, then 30,
+then 60 um), and the leaves that clock an input port's first register take
+none. Those leaves are found by following each input port through its input
+and hold buffers to register D pins, and there are 38 of them. Their arrival
+sets the hold of the port budgets, which the frozen partition meets by about
+1 ps at sign-off. The floor registers near the ring segment now spread over
+leaves that had room: at most 3 new sinks on a ``clk`` leaf, and 6 on each
+of the four ``ring_clk`` leaves that clock no port register.
+
+One ``signoff run --only slack,clocks,frozen`` of ``drv_stripe-eco`` on the
+new layout in the development folder gave::
+
+    PASS  frozen       7 of 7 items passed, 192 s
+    FAIL  slack        36 of 37 items passed, 346 s
+            fail pending/*: nothing fails under the pending row drv_stripe-eco:slack: remove the row
+    FAIL  clocks       16 of 17 items passed, 1194 s
+            fail pending/*: nothing fails under the pending row drv_stripe-eco:clocks: remove the row
+    figures: period_ns=0.7407 setup_slack_ns=0.029986 hold_slack_ns=0.000494
+
+Both rows are gone from ``signoff/pending``.
+
+===============================  ==================  ==================
+figure                           release run         leaf limit
+===============================  ==================  ==================
+most new sinks on one leaf       8 (47 to 55)        3 on ``clk``, 6 on
+                                                     ``ring_clk``
+hold at FF, sign-off             -6.2 ps             +0.5 ps
+setup at SS, sign-off            +29.9 ps            +30.0 ps
+clock slew at TT, sign-off       62.0 ps             53.8 ps
+flow, routed, setup and hold     +20.0, +1.9 ps      +20.0, +8.4 ps
+cells added, nets rerouted       610, 840            641, 882
+===============================  ==================  ==================
+
+The worst hold path is still ``wr_apron_data[22]`` to ``apron_data[22]``,
+whose leaf now takes no new sink. It reads +0.5 ps against the frozen
+partition's +1.4 ps, because the port budgets count from the mean arrival of
+all sinks, which the new registers move. The flow's extraction reads this
+kind of path about 7 ps better than sign-off's, so its 8 ps hold margin
+leaves the port inputs only a few tenths of a picosecond at sign-off. That
+is a weak point of both partitions, not a miss.
+
+Output budget of the frozen top
+-------------------------------
+
+The frozen top now has a detailed routing script of its own
+(``flow/top/detail_route.tcl``). It is the common script with the detector
+and shift outputs held to 370 ps of output delay, 40 ps less than their
+budget, through the repair after routing. The top's view read these outputs
+about 30 ps better than flat timing, so a 30 ps margin, as the grade keeps in
+its constraints, would leave flat timing nothing. The margin sits in the
+routing step and not in the SDC, so synthesis, pins, placement and the clock
+tree stay as they were. A change of the SDC was tried first: it synthesized
+the top again, and the pin placer moved 450 of the 488 top pins. The spare
+top takes its pins from the frozen top, so the grade top, which takes them
+from the spare top, then routed at -27.2 ps on ``det_data``. With the
+routing script, the spare top and the grade top rebuilt from the new frozen
+top come out with the same DEF as before, byte for byte.
+
+===============================  ==================  ==================
+figure                           release run         routing margin
+===============================  ==================  ==================
+flow, routed, setup and hold     +18.4, +10.4 ps     +17.6, +10.7 ps
+repair after routing, outputs    none                -12.1 ps in the
+                                                     tighter view, then
+                                                     +9.0 ps
+flat timing, SS setup            -2.2 ps             +7.6 ps
+                                 (``det_data[53]``)  (``det_data[3]``)
+flat timing, FF hold             +8.5 ps             +8.5 ps
+===============================  ==================  ==================
+
+The flat-timing row is gone from ``signoff/pending``.
