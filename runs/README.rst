@@ -544,6 +544,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - flat SS +7.6, FF hold +8.5
+   * - release run, ``make signoff RECORD=1`` of ``cf7caa5`` (``release.rst``)
+     - release 1.0, four levels
+     - sign-off: both partitions PASS, both tops OPEN on their two listed rows
+     - +26.0 (top)
+     - 0
+     - +0.5 (changed partition)
+     - none
+     - 0
+     - flat SS +7.6 and +4.2, FF hold +8.5
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

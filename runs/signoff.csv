@@ -44,19 +44,19 @@ drv_stripe-eco,bench_floor_rows_one,12
 drv_stripe-eco,bench_floor_rows_two,3
 drv_stripe-eco,bench_floor_weak_pixels,61440
 drv_stripe-eco,bench_rate_permille,998
-drv_stripe-eco,cell_area_um2,13545.4
+drv_stripe-eco,cell_area_um2,13547.8
 drv_stripe-eco,core_area_um2,31313.4
 drv_stripe-eco,die_area_um2,31717
 drv_stripe-eco,excepted_endpoints,604
 drv_stripe-eco,exceptions,13
-drv_stripe-eco,hold_slack_ns,-0.006185
+drv_stripe-eco,hold_slack_ns,0.000494
 drv_stripe-eco,max_delays_ns,0.7407
 drv_stripe-eco,period_ns,0.7407
-drv_stripe-eco,power_mw,146.402
-drv_stripe-eco,setup_slack_ns,0.029869
+drv_stripe-eco,power_mw,146.421
+drv_stripe-eco,setup_slack_ns,0.029986
 drv_stripe-eco,synth_cells,78236
 drv_stripe-eco,timed_endpoints,69424
-drv_stripe-eco,wire_length_um,599674
+drv_stripe-eco,wire_length_um,599951
 drv_stripe-metal,bench_cycles,33320
 drv_stripe-metal,bench_floor_clip_pixels,426
 drv_stripe-metal,bench_floor_late_beats,376
@@ -102,19 +102,19 @@ drv_stripe-spare,timed_endpoints,69420
 drv_stripe-spare,wire_length_um,590736
 drv_top,bench_cycles,33320
 drv_top,bench_rate_permille,998
-drv_top,cell_area_um2,5508.6
+drv_top,cell_area_um2,5509.17
 drv_top,core_area_um2,145946
 drv_top,die_area_um2,147031
 drv_top,excepted_endpoints,660
 drv_top,exceptions,13
-drv_top,hold_slack_ns,0.010311
+drv_top,hold_slack_ns,0.010474
 drv_top,max_delays_ns,0.7407
 drv_top,period_ns,0.7407
-drv_top,power_mw,616.343
-drv_top,setup_slack_ns,0.027084
+drv_top,power_mw,616.315
+drv_top,setup_slack_ns,0.026034
 drv_top,synth_cells,29295
 drv_top,timed_endpoints,31858
-drv_top,wire_length_um,358826
+drv_top,wire_length_um,358980
 drv_top-1500,bench_cycles,33324
 drv_top-1500,bench_floor_clip_pixels,426
 drv_top-1500,bench_floor_late_beats,187
@@ -145,19 +145,19 @@ drv_top-eco,bench_floor_rows_one,12
 drv_top-eco,bench_floor_rows_two,3
 drv_top-eco,bench_floor_weak_pixels,61440
 drv_top-eco,bench_rate_permille,998
-drv_top-eco,cell_area_um2,5508.6
+drv_top-eco,cell_area_um2,5509.17
 drv_top-eco,core_area_um2,145946
 drv_top-eco,die_area_um2,147031
 drv_top-eco,excepted_endpoints,660
 drv_top-eco,exceptions,13
-drv_top-eco,hold_slack_ns,0.010311
+drv_top-eco,hold_slack_ns,0.010474
 drv_top-eco,max_delays_ns,0.7407
 drv_top-eco,period_ns,0.7407
-drv_top-eco,power_mw,617.337
-drv_top-eco,setup_slack_ns,0.027084
+drv_top-eco,power_mw,617.383
+drv_top-eco,setup_slack_ns,0.026034
 drv_top-eco,synth_cells,29295
 drv_top-eco,timed_endpoints,31858
-drv_top-eco,wire_length_um,358826
+drv_top-eco,wire_length_um,358980
 drv_top-metal,bench_cycles,33320
 drv_top-metal,bench_floor_clip_pixels,426
 drv_top-metal,bench_floor_late_beats,376
