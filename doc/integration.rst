@@ -162,28 +162,28 @@ The table gives the insertion delay from the block pin to every flip-flop and
 SRAM clock pin (72,796 sinks of ``clk``, the 66 SRAMs among them, and 632 of
 ``ring_clk``). The figures are the late latencies of the flat timing run across
 both levels (``make flat-timing``, functional mode), with the 5% late derate
-of the SDC, in the release run of commit ``9a162d8``.
+of the SDC, in the release run of commit ``cf7caa5``.
 
 ============  ======  ============  =========  ===========  ==============
 clock         corner  least (ps)    most (ps)  skew, block  skew, one
                                                (ps)         partition (ps)
 ============  ======  ============  =========  ===========  ==============
-``clk``       SS      400.3         441.8      41.5         20.7
-``clk``       TT      303.4         333.3      29.9         21.2
-``clk``       FF      249.0         278.2      29.2         22.0
-``ring_clk``  SS      238.9         258.2      19.3         1.4
-``ring_clk``  TT      181.7         193.0      11.3         1.7
+``clk``       SS      400.1         443.6      43.5         20.7
+``clk``       TT      303.1         331.8      28.7         21.2
+``clk``       FF      248.8         278.1      29.3         22.0
+``ring_clk``  SS      238.9         258.3      19.4         1.4
+``ring_clk``  TT      181.8         193.1      11.3         1.7
 ``ring_clk``  FF      150.3         157.4      7.1          1.8
 ============  ======  ============  =========  ===========  ==============
 
-The partitions' ``clk`` sinks come earlier than the top's (400.3 to 428.4 ps
-against 425.1 to 441.8 ps at SS). For hold the early arrivals matter, and the
+The partitions' ``clk`` sinks come earlier than the top's (400.1 to 428.2 ps
+against 423.6 to 443.6 ps at SS). For hold the early arrivals matter, and the
 flat run's reports list every sink (``build/flat/*/clock_sinks.txt``).
 
 In the changed build, with its new registers on the scan chains, the flat
 run (``make eco-flat-timing``, reports in ``build/eco/flat/``) gave ``clk``
-400.4 to 441.8 ps at SS, 303.8 to 336.9 ps at TT and 249.4 to 281.8 ps at
-FF, with 41.4, 33.1 and 32.4 ps of skew across the block.
+400.0 to 443.6 ps at SS, 303.5 to 332.2 ps at TT and 249.2 to 278.1 ps at
+FF, with 43.6, 28.7 and 28.9 ps of skew across the block.
 
 The constraints assume that a BUFx4_ASAP7_75t_R drives each clock pin.
 
@@ -444,8 +444,8 @@ take their supply on M6 pins that the top's M7 straps meet (``flow/top/pdn.tcl``
 and ``flow/stripe/pdn.tcl``).
 
 The block draws 616.3 mW at TT on the workload, about 880 mA on each rail at
-0.7 V (sign-off run of ``drv_top`` in the release run of ``9a162d8``, each
-partition at its own run's 146.2 mW). The changed build draws 617.3 mW.
+0.7 V (sign-off run of ``drv_top`` in the release run of ``cf7caa5``, each
+partition at its own run's 146.2 mW). The changed build draws 617.4 mW.
 These are averages over the workload, from an activity run without cell
 delays. No figure at SS
 or FF and no peak current were measured.
