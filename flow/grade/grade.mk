@@ -49,7 +49,7 @@ grade-synth-stripe: $(GRADE)/drv_stripe/synth.v
 
 # layout of both levels, with the spare base's floorplan, pin and island steps
 GRADE_STRIPE_PLACE := flow/grade/global_place.tcl $(SPARE_PLACE)
-GRADE_TOP_ROUTE := flow/grade/detail_route.tcl flow/common/detail_route.tcl
+GRADE_TOP_ROUTE := flow/grade/detail_route.tcl flow/top/detail_route.tcl
 NETLIST_grade/drv_stripe = $(GRADE)/drv_stripe/synth.v
 SDC_grade/drv_stripe = $(GRADE_STRIPE_SDC)
 VIEWS_grade/drv_stripe = $(GRADE_STRIPE_VIEWS)
