@@ -553,6 +553,24 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - flat SS +7.6 and +4.2, FF hold +8.5
+   * - release run, ``make signoff-1.2 RECORD=1`` of ``5b174b1`` (``ring.rst``)
+     - drv_top-1500
+     - sign-off FAIL on electrical: ``ring_shift`` unbuffered; partition PASS
+     - +10.4
+     - 0
+     - n/a
+     - none
+     - 0
+     - flat SS +10.5, FF hold +8.7
+   * - grade top routed again with the input buffer, ``make signoff-1.2 RECORD=1`` of ``9583f3b`` (``ring.rst``)
+     - drv_top-1500
+     - sign-off FAIL on slack, listed since; partition PASS
+     - -0.8 (sign-off; flow +10.3)
+     - -0.8
+     - +8.4
+     - none
+     - 0
+     - flat SS +3.8, FF hold +8.7
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

@@ -268,3 +268,47 @@ flat timing, FF hold             +8.5 ps             +8.5 ps
 ===============================  ==================  ==================
 
 The flat-timing row is gone from ``signoff/pending``.
+
+Input buffer of the speed grade's top
+-------------------------------------
+
+The first ``make signoff-1.2 RECORD=1`` after the repair, in a clean clone of
+``5b174b1``, ran 3,397 s and ended with ``signoff-1.2: failed:
+drv_top-1500``::
+
+    SIGNOFF PASS drv_stripe-1500: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  electrical   12 of 13 items passed, 114 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ring_shift
+    SIGNOFF FAIL drv_top-1500 (not signed off): 27 passed; failed: electrical; open: mutants, ir; not applicable: antenna, rebuilt, faults, record
+
+Placement buffers every input, but the setup repair that follows removes
+buffers (176 in the grade top), and in the grade's top ``ring_shift`` was
+left driving an AND gate of the repaired ring segment. In the other tops a
+buffer of the repair happened to stand at every input. The tops' routing
+script (``flow/top/detail_route.tcl``) now puts a buffer on every input whose
+net reaches anything but a buffer, before routing, and the grade's top routes
+by it too, with no output margin of its own since its SDC keeps one. The
+frozen top has no such input and comes out byte-identical to the release
+run's. The grade top got one buffer and reads +10.3 ps of setup and +8.7 ps
+of hold in the flow (+10.4 ps and +8.7 ps before). The placement
+script itself is left as it is, since a change there would lay out every
+level again.
+
+One ``make signoff-1.2 RECORD=1`` in a clean clone of ``9583f3b``, with the
+buffer, ran 3,740 s and ended with ``signoff-1.2: failed: drv_top-1500`` on a
+new miss::
+
+    SIGNOFF PASS drv_stripe-1500: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    FAIL  slack        35 of 36 items passed, 118 s
+            fail setup/func/SS: -0.000817 ns (at least 0), pix_ref2_data[23] to u_join.u_ref2.out_data[23]$_DFFE_PP_/D; 1 of 16586 endpoints miss, by 0.000817 ns in all
+    SIGNOFF FAIL drv_top-1500 (not signed off): 27 passed; failed: slack; open: mutants, ir; not applicable: antenna, rebuilt, faults, record
+
+The electrical check passes now. The new route of the grade top reads
++10.3 ps in the flow, which repairs it with 10 ps in hand, so sign-off's
+extraction reads this pixel input about 11 ps worse than the flow's, where
+the earlier routes of the grade showed 4 ps. ``signoff/pending`` lists it as
+``drv_top-1500:slack``, and ``signoff run --only slack`` on the same layout
+then reads it as open. Flat timing of the grade reads +3.8 ps at SS and
++8.7 ps of hold at FF (+10.5 and +8.7 before). Not tried yet: a larger setup
+margin in the grade top's repair after routing, or a repair that counts the
+pixel inputs' wires as sign-off extracts them.

@@ -23,19 +23,19 @@ drv_stripe-1500,bench_floor_rows_one,12
 drv_stripe-1500,bench_floor_rows_two,3
 drv_stripe-1500,bench_floor_weak_pixels,61440
 drv_stripe-1500,bench_rate_permille,998
-drv_stripe-1500,cell_area_um2,13926.3
+drv_stripe-1500,cell_area_um2,13786
 drv_stripe-1500,core_area_um2,31313.4
 drv_stripe-1500,die_area_um2,31717
 drv_stripe-1500,excepted_endpoints,604
 drv_stripe-1500,exceptions,13
-drv_stripe-1500,hold_slack_ns,0.003572
+drv_stripe-1500,hold_slack_ns,0.005667
 drv_stripe-1500,max_delays_ns,0.6666
 drv_stripe-1500,period_ns,0.6666
-drv_stripe-1500,power_mw,163.243
-drv_stripe-1500,setup_slack_ns,0.021519
-drv_stripe-1500,synth_cells,81560
-drv_stripe-1500,timed_endpoints,69420
-drv_stripe-1500,wire_length_um,579232
+drv_stripe-1500,power_mw,162.833
+drv_stripe-1500,setup_slack_ns,0.017875
+drv_stripe-1500,synth_cells,81712
+drv_stripe-1500,timed_endpoints,69424
+drv_stripe-1500,wire_length_um,603811
 drv_stripe-eco,bench_cycles,33320
 drv_stripe-eco,bench_floor_late_beats,378
 drv_stripe-eco,bench_floor_rows_all,3
@@ -124,19 +124,19 @@ drv_top-1500,bench_floor_rows_one,12
 drv_top-1500,bench_floor_rows_two,3
 drv_top-1500,bench_floor_weak_pixels,61440
 drv_top-1500,bench_rate_permille,998
-drv_top-1500,cell_area_um2,5975.23
+drv_top-1500,cell_area_um2,5948.67
 drv_top-1500,core_area_um2,145946
 drv_top-1500,die_area_um2,147031
 drv_top-1500,excepted_endpoints,660
 drv_top-1500,exceptions,13
-drv_top-1500,hold_slack_ns,0.010262
+drv_top-1500,hold_slack_ns,0.008437
 drv_top-1500,max_delays_ns,0.6666
 drv_top-1500,period_ns,0.6666
-drv_top-1500,power_mw,689.711
-drv_top-1500,setup_slack_ns,0.004993
-drv_top-1500,synth_cells,31106
-drv_top-1500,timed_endpoints,33570
-drv_top-1500,wire_length_um,368120
+drv_top-1500,power_mw,687.906
+drv_top-1500,setup_slack_ns,-0.000817
+drv_top-1500,synth_cells,31643
+drv_top-1500,timed_endpoints,33574
+drv_top-1500,wire_length_um,375230
 drv_top-eco,bench_cycles,33320
 drv_top-eco,bench_floor_late_beats,378
 drv_top-eco,bench_floor_rows_all,3
