@@ -571,6 +571,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - flat SS +3.8, FF hold +8.7
+   * - grade top, 25 ps of setup in hand after routing (``ring.rst``)
+     - drv_top-1500
+     - routed; sign-off ``--only slack`` passes
+     - +18.6 (sign-off +16.1)
+     - 0
+     - +8.7 (sign-off +8.4)
+     - none
+     - 0
+     - flat SS +13.3, FF hold +8.7
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

@@ -312,3 +312,44 @@ then reads it as open. Flat timing of the grade reads +3.8 ps at SS and
 +8.7 ps of hold at FF (+10.5 and +8.7 before). Not tried yet: a larger setup
 margin in the grade top's repair after routing, or a repair that counts the
 pixel inputs' wires as sign-off extracts them.
+
+Setup margin of the speed grade's top
+-------------------------------------
+
+The missed path starts at the input budget's reference register, whose
+clock the SDC counts the pixel inputs' 320 ps from. On the same layout the
+flow and sign-off read it as follows::
+
+    flow:      reference clock 461.5 ps, data 241.7 ps, capture clock 408.1 ps, slack +13.0 ps
+    sign-off:  reference clock 470.4 ps, data 252.3 ps, capture clock 414.2 ps, slack -0.8 ps
+
+Sign-off's extraction adds about 9 ps to the reference register's clock and
+10 ps to the data path, and only 6 ps to the capture clock, so a pixel input
+loses some 14 ps between the two views. The 18 endpoints that sign-off read
+under 10 ps were all pixel inputs. The grade top's repair after routing
+(``flow/grade/detail_route.tcl``) therefore keeps 25 ps of setup in hand
+instead of 10. Its first round reached +18.6 ps and the second was undone
+for too little gain. Only the grade top's routing stage was redone, so every
+other layout is unchanged.
+
+===============================  ==================  ==================
+figure                           10 ps in hand       25 ps in hand
+===============================  ==================  ==================
+flow, routed, setup and hold     +10.3, +8.7 ps      +18.6, +8.7 ps
+flow, ``pix_ref2_data[23]``      +13.0 ps            +31.5 ps
+endpoints under 25 ps (flow)     197                 32
+sign-off setup, SS               -0.8 ps             +16.1 ps
+sign-off hold, FF                +8.4 ps             +8.4 ps
+flat timing, SS setup / FF hold  +3.8 / +8.7 ps      +13.3 / +8.7 ps
+===============================  ==================  ==================
+
+The sign-off figures of the new route come from ``signoff run
+signoff/drv_top-1500.toml --only slack`` on the development build, which
+failed only because the ``drv_top-1500:slack`` row no longer had anything
+to list::
+
+    fail pending/*: nothing fails under the pending row drv_top-1500:slack: remove the row
+    figures: period_ns=0.6666 setup_slack_ns=0.016067 hold_slack_ns=0.00844
+
+The row is removed.
+
