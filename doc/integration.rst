@@ -22,15 +22,12 @@ metal (section "Release 1.1 builds" below).
 
 The block is not signed off yet. The last section lists what is open.
 
-Every figure below names the run or report it comes from. Sign-off figures of
-the frozen build are those of the run record "Sign-off runs, both levels"
-(section "After the gap test"), and those of the changed build come from the
-run record "Arbitration change, ECO on the partition" (sections "Whole
-sign-off of the changed partition with its chains" and "Whole sign-off of the
-changed top"). The release run (run record "Releases", section "Release
-1.0"), one ``make signoff`` of both builds from a clean checkout of commit
-``70ca47c``, gave the same figures again. Figures of the release 1.1 builds
-come from their release run (same record, section "Release 1.1").
+Every figure below names the run or report it comes from. Sign-off figures
+of release 1.0 come from its release run (run record "Releases", section
+"Release 1.0 after the repair of its misses"), one ``make signoff`` of both
+builds from a clean checkout of commit ``cf7caa5``. Figures of the release
+1.1 builds come from their release run, of commit ``4673430`` (same record,
+section "Release 1.1 with the ring repair").
 
 Outline and orientation
 =======================
@@ -513,15 +510,15 @@ take the place of the table in "Clocks" for this build:
 clock         corner  least (ps)    most (ps)  skew, block  skew, one
                                                (ps)         partition (ps)
 ============  ======  ============  =========  ===========  ==============
-``clk``       SS      463.2         511.5      48.2         41.0
-``clk``       TT      356.9         394.3      37.4         30.6
-``clk``       FF      293.9         328.6      34.7         28.1
-``ring_clk``  SS      192.1         205.2      13.1         2.3
-``ring_clk``  TT      146.3         155.3      9.0          2.0
-``ring_clk``  FF      120.5         127.1      6.6          1.8
+``clk``       SS      461.6         493.4      31.7         26.9
+``clk``       TT      348.2         375.7      27.5         22.6
+``clk``       FF      282.8         308.9      26.2         20.2
+``ring_clk``  SS      217.5         231.3      13.8         1.7
+``ring_clk``  TT      167.5         170.9      3.4          1.7
+``ring_clk``  FF      135.5         142.1      6.6          1.7
 ============  ======  ============  =========  ===========  ==============
 
-The latest sink is about 95 ps later than in release 1.0 and still within
+The latest sink is about 50 ps later than in release 1.0 and still within
 the 650 ps cap. The chip's tree must take the later arrival into account
 when it balances the block against its neighbours.
 

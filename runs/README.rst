@@ -580,6 +580,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - flat SS +13.3, FF hold +8.7
+   * - release run, ``make signoff-1.1 RECORD=1`` of ``4673430`` (``release.rst``)
+     - release 1.1, four levels
+     - sign-off: both partitions PASS, both tops OPEN on their two listed rows
+     - +10.5 (metal partition)
+     - 0
+     - +8.6 (tops)
+     - none
+     - 0
+     - flat SS +20.1, FF hold +8.6
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

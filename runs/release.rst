@@ -226,10 +226,66 @@ this one and needed no figure changed. Only the counts of passed checks
 moved: each level counts one check fewer than in its earlier runs, because
 ``record`` wrote its figures here instead of comparing them.
 
-Release 1.1
-===========
+Release 1.1 with the ring repair
+================================
 
-Release 1.1 rests on one ``make signoff-1.1 RECORD=1`` in a fresh clone of
+Release 1.1 now rests on one ``make signoff-1.1 RECORD=1`` in a fresh clone of
+commit ``4673430``, beside the project's usual folder so that the command
+found the locked limits and compared them (``lock`` passed at every level),
+with an empty build folder and nothing run before it. It built the spare base
+at both levels and the change in metal from synthesis, ran the sign-off
+command whole on the four levels with the project's own checks after each
+build, and ended with ``make handoff-1.1``. It had the machine to itself
+except for a few short checks of the speed grade, started at 20:54 UTC and
+ended after 8,115 s (2 hours 15 minutes).
+
+The last line of each level, and the project's checks that print one::
+
+    SIGNOFF PASS drv_stripe-spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top-spare (not signed off): 28 passed; open: mutants, ir; not applicable: antenna, rebuilt, faults, record
+    SS func setup worst     20.1 ps  total        0.0 ps
+    FF func hold  worst      8.6 ps  total        0.0 ps
+    grid-drop: PASS: top grid VDD 0.967%, VSS 1.224% against 2.0%; with the partition's 0.260% against 3.0% in all
+    SIGNOFF PASS drv_stripe-metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top-metal (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+    SS func setup worst     20.1 ps  total        0.0 ps
+    FF func hold  worst      8.6 ps  total        0.0 ps
+    grid-drop: PASS: top grid VDD 0.967%, VSS 1.224% against 2.0%; with the partition's 0.260% against 3.0% in all
+    mask_diff: PASS, no base layer changed
+    signoff-1.1: every part passed
+
+The open rows fail as ``signoff/pending`` says. The command's IR item reads
+5.92% on VDD and 5.74% on VSS at both tops, the same one-node model of each
+partition as before, and the control mutants 13 of 20 (65%, bar 70%), with
+the same seven survivors. The other checks of the project passed in both
+builds: SLVT 19.3% in the partition and 13.4% at the top, utilization at
+start 63.3%, channels of 11.868 um, the scan shift through 4 and 18 chains,
+the four-state check, a round trip of 31 cycles, and masks changed on M1 to
+M6 and V1 to V5 only. The change in metal used the same 7 spare gates and
+rerouted 19 nets.
+
+===============================  ===================  ===================
+figure                           ``b29b3ed``          ``4673430``
+===============================  ===================  ===================
+setup at SS, partition / top     +27.0 / +22.9 ps     +11.8 / +30.4 ps
+hold at FF, partition / top      +8.1 / +8.0 ps       +8.8 / +8.6 ps
+flat timing, SS / FF hold        +11.2 / +8.0 ps      +20.1 / +8.6 ps
+clock insertion, SS              511.5 ps             493.4 ps
+skew, partition / block          41.0 / 48.2 ps       26.9 / 31.7 ps
+SLVT, partition / top            19.5% / 15.2%        19.3% / 13.4%
+IR drop, partition               0.469%               0.260%
+synthesized cells, partition     78,278               78,236
+===============================  ===================  ===================
+
+The partition's worst setup path is now an input port, ``wr_data[1]`` to
+``word_data[1]``, which meets its 400 ps input budget by 11.8 ps (the metal
+build's by 10.5 ps). ``runs/signoff.csv`` holds this run's figures for the
+four levels.
+
+Release 1.1 before the ring repair
+==================================
+
+Release 1.1 rested on one ``make signoff-1.1 RECORD=1`` in a fresh clone of
 commit ``b29b3ed``, placed beside the project's usual folder so that the
 command found the locked limits and compared them (``lock`` passed at every
 level). In that clone, CI (``make ci``) had run first and printed "ci: 37

@@ -66,19 +66,19 @@ drv_stripe-metal,bench_floor_rows_one,12
 drv_stripe-metal,bench_floor_rows_two,3
 drv_stripe-metal,bench_floor_weak_pixels,61440
 drv_stripe-metal,bench_rate_permille,998
-drv_stripe-metal,cell_area_um2,13499.9
+drv_stripe-metal,cell_area_um2,13522.9
 drv_stripe-metal,core_area_um2,31313.4
 drv_stripe-metal,die_area_um2,31717
 drv_stripe-metal,excepted_endpoints,604
 drv_stripe-metal,exceptions,13
-drv_stripe-metal,hold_slack_ns,0.008102
+drv_stripe-metal,hold_slack_ns,0.008837
 drv_stripe-metal,max_delays_ns,0.7407
 drv_stripe-metal,period_ns,0.7407
-drv_stripe-metal,power_mw,145.982
-drv_stripe-metal,setup_slack_ns,0.026988
-drv_stripe-metal,synth_cells,78432
-drv_stripe-metal,timed_endpoints,69420
-drv_stripe-metal,wire_length_um,591053
+drv_stripe-metal,power_mw,146.208
+drv_stripe-metal,setup_slack_ns,0.010547
+drv_stripe-metal,synth_cells,78218
+drv_stripe-metal,timed_endpoints,69424
+drv_stripe-metal,wire_length_um,590714
 drv_stripe-spare,bench_cycles,33320
 drv_stripe-spare,bench_floor_late_beats,378
 drv_stripe-spare,bench_floor_rows_all,3
@@ -87,19 +87,19 @@ drv_stripe-spare,bench_floor_rows_one,12
 drv_stripe-spare,bench_floor_rows_two,3
 drv_stripe-spare,bench_floor_weak_pixels,61440
 drv_stripe-spare,bench_rate_permille,998
-drv_stripe-spare,cell_area_um2,13499.9
+drv_stripe-spare,cell_area_um2,13522.9
 drv_stripe-spare,core_area_um2,31313.4
 drv_stripe-spare,die_area_um2,31717
 drv_stripe-spare,excepted_endpoints,604
 drv_stripe-spare,exceptions,13
-drv_stripe-spare,hold_slack_ns,0.008102
+drv_stripe-spare,hold_slack_ns,0.008837
 drv_stripe-spare,max_delays_ns,0.7407
 drv_stripe-spare,period_ns,0.7407
-drv_stripe-spare,power_mw,145.977
-drv_stripe-spare,setup_slack_ns,0.026988
-drv_stripe-spare,synth_cells,78278
-drv_stripe-spare,timed_endpoints,69420
-drv_stripe-spare,wire_length_um,590736
+drv_stripe-spare,power_mw,146.205
+drv_stripe-spare,setup_slack_ns,0.011806
+drv_stripe-spare,synth_cells,78236
+drv_stripe-spare,timed_endpoints,69424
+drv_stripe-spare,wire_length_um,590521
 drv_top,bench_cycles,33320
 drv_top,bench_rate_permille,998
 drv_top,cell_area_um2,5509.17
@@ -167,19 +167,19 @@ drv_top-metal,bench_floor_rows_one,12
 drv_top-metal,bench_floor_rows_two,3
 drv_top-metal,bench_floor_weak_pixels,61440
 drv_top-metal,bench_rate_permille,998
-drv_top-metal,cell_area_um2,5700.52
+drv_top-metal,cell_area_um2,5607.6
 drv_top-metal,core_area_um2,145946
 drv_top-metal,die_area_um2,147031
 drv_top-metal,excepted_endpoints,660
 drv_top-metal,exceptions,13
-drv_top-metal,hold_slack_ns,0.007966
+drv_top-metal,hold_slack_ns,0.008617
 drv_top-metal,max_delays_ns,0.7407
 drv_top-metal,period_ns,0.7407
-drv_top-metal,power_mw,615.938
-drv_top-metal,setup_slack_ns,0.022821
-drv_top-metal,synth_cells,29477
-drv_top-metal,timed_endpoints,31854
-drv_top-metal,wire_length_um,362238
+drv_top-metal,power_mw,616.708
+drv_top-metal,setup_slack_ns,0.030408
+drv_top-metal,synth_cells,29626
+drv_top-metal,timed_endpoints,31858
+drv_top-metal,wire_length_um,361176
 drv_top-spare,bench_cycles,33320
 drv_top-spare,bench_floor_late_beats,378
 drv_top-spare,bench_floor_rows_all,3
@@ -188,16 +188,16 @@ drv_top-spare,bench_floor_rows_one,12
 drv_top-spare,bench_floor_rows_two,3
 drv_top-spare,bench_floor_weak_pixels,61440
 drv_top-spare,bench_rate_permille,998
-drv_top-spare,cell_area_um2,5700.52
+drv_top-spare,cell_area_um2,5607.6
 drv_top-spare,core_area_um2,145946
 drv_top-spare,die_area_um2,147031
 drv_top-spare,excepted_endpoints,660
 drv_top-spare,exceptions,13
-drv_top-spare,hold_slack_ns,0.007966
+drv_top-spare,hold_slack_ns,0.008617
 drv_top-spare,max_delays_ns,0.7407
 drv_top-spare,period_ns,0.7407
-drv_top-spare,power_mw,615.921
-drv_top-spare,setup_slack_ns,0.022893
-drv_top-spare,synth_cells,29477
-drv_top-spare,timed_endpoints,31854
-drv_top-spare,wire_length_um,362238
+drv_top-spare,power_mw,616.696
+drv_top-spare,setup_slack_ns,0.030418
+drv_top-spare,synth_cells,29626
+drv_top-spare,timed_endpoints,31858
+drv_top-spare,wire_length_um,361176
