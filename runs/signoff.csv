@@ -124,19 +124,19 @@ drv_top-1500,bench_floor_rows_one,12
 drv_top-1500,bench_floor_rows_two,3
 drv_top-1500,bench_floor_weak_pixels,61440
 drv_top-1500,bench_rate_permille,998
-drv_top-1500,cell_area_um2,5948.67
+drv_top-1500,cell_area_um2,5956.06
 drv_top-1500,core_area_um2,145946
 drv_top-1500,die_area_um2,147031
 drv_top-1500,excepted_endpoints,660
 drv_top-1500,exceptions,13
-drv_top-1500,hold_slack_ns,0.008437
+drv_top-1500,hold_slack_ns,0.00844
 drv_top-1500,max_delays_ns,0.6666
 drv_top-1500,period_ns,0.6666
-drv_top-1500,power_mw,687.906
-drv_top-1500,setup_slack_ns,-0.000817
+drv_top-1500,power_mw,687.918
+drv_top-1500,setup_slack_ns,0.016067
 drv_top-1500,synth_cells,31643
 drv_top-1500,timed_endpoints,33574
-drv_top-1500,wire_length_um,375230
+drv_top-1500,wire_length_um,375333
 drv_top-eco,bench_cycles,33320
 drv_top-eco,bench_floor_late_beats,378
 drv_top-eco,bench_floor_rows_all,3
