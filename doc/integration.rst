@@ -557,27 +557,27 @@ the registers, driven by eight copies of the buffer's head register, which
 takes part of the time that the output budget leaves. The shift outputs come
 one cycle later than in release 1.1, with the same values in the same order.
 
-The insertion figures from the grade's flat timing run in the release run
+The insertion figures from the grade's flat timing run in its release run
 (``make grade-flat-timing``, functional mode, late latencies with the 5%
-derate), on the build of commit ``7ef5096``:
+derate), on the build of commit ``b0fe4c6``:
 
 ============  ======  ============  =========  ===========  ==============
 clock         corner  least (ps)    most (ps)  skew, block  skew, one
                                                (ps)         partition (ps)
 ============  ======  ============  =========  ===========  ==============
-``clk``       SS      446.9         475.8      28.9         26.6
-``clk``       TT      339.3         361.8      22.5         21.6
-``clk``       FF      277.3         297.7      20.4         19.7
-``ring_clk``  SS      219.8         232.5      12.7         2.5
-``ring_clk``  TT      164.7         173.4      8.7          2.2
-``ring_clk``  FF      134.1         140.8      6.7          2.1
+``clk``       SS      453.3         490.1      36.8         30.6
+``clk``       TT      341.9         371.6      29.6         22.7
+``clk``       FF      276.6         305.7      29.1         21.2
+``ring_clk``  SS      207.0         219.6      12.6         1.1
+``ring_clk``  TT      160.7         167.0      6.3          1.3
+``ring_clk``  FF      131.4         139.1      7.7          1.6
 ============  ======  ============  =========  ===========  ==============
 
-The latest sink is about 36 ps earlier than in the spare base. The release
-run's whole sign-off runs gave 163.2 mW for each partition at 3.34 mW per
-SRAM (146.0 mW in release 1.1) and an IR drop of 0.49% inside it, and 689.7
+The latest sink is about 3 ps earlier than in the spare base. The release
+run's whole sign-off runs gave 162.8 mW for each partition at 3.34 mW per
+SRAM (146.2 mW in release 1.1) and an IR drop of 0.31% inside it, and 687.9
 mW for the block. The top's grid drop (``make grade-grid-drop``) reads
-1.078% on VDD and 1.354% on VSS, 1.839% with the partition's share. Its views
+1.077% on VDD and 1.354% on VSS, 1.662% with the partition's share. Its views
 are written by ``make handoff-1.2`` into ``build/handoff/grade``, with the
 names above.
 
@@ -590,21 +590,21 @@ The SRAM has a typical view only, so these figures are estimates:
   the SRAM's cells by 10% where other cells take 5%.
 - The arrival at the SRAM clock pins in the insertion table, which takes the
   typical pin load at SS and FF too.
-- The SRAMs' power, 108.3 mW of each partition's 145.9 mW and 13.5 mW at the
-  top, 447 mW of the block's 615.7 mW in all (sign-off power of both levels).
+- The SRAMs' power, 108.4 mW of each partition's 146.2 mW and 13.5 mW at the
+  top, 447 mW of the block's 616.3 mW in all (sign-off power of both levels
+  in release 1.0's run of ``cf7caa5``).
 - The current per rail and every drop figure above, which follow from that
   power.
 
 Not signed off
 ==============
 
-The frozen partition's sign-off run passes. The changed partition's failed
-in the release run after the ring repair, on the hold and clock slew of one
-clock leaf that its layout ECO loaded, and the release 1.1 builds and the
-speed grade were signed off before the repair and not since. The block is
-open on these items, which the
-sign-off's list of open items and the project overview ("Closed and open")
-name:
+Every partition's sign-off passes: release 1.0's frozen and changed
+partitions (run of ``cf7caa5``), release 1.1's spare and metal partitions
+(run of ``4673430``) and the speed grade's (run of ``b0fe4c6``). The tops'
+runs pass every check but two, so the block is open on these items, which
+the sign-off's list of open items and the project overview ("Closed and
+open") name:
 
 =========================================  ========================================================
 item                                       state
@@ -612,13 +612,11 @@ item                                       state
 top, mutants in control logic              13 of 20 caught against a bar of 14 (12 of 20 by the
                                            design's own bench); the 7 survivors change no output
                                            by a reading of the RTL (run record "Mutants")
-top, the command's IR check                5.9% and 5.7% against 2% (6.61% and 6.41% in the speed
-                                           grade), from a one-node model of each partition; ``make
-                                           grid-drop`` and its counterparts stand in and pass
+top, the command's IR check                5.9% and 5.7% against 2% (6.59% and 6.39% in the
+                                           speed grade), from a one-node model of each partition;
+                                           ``make grid-drop`` and its counterparts stand in and
+                                           pass
 speed grade, utilization at start          64.9% against 63% in the fixed outline
-frozen build, flat timing                  -2.2 ps of setup at SS on ``det_data[53]``
-changed partition, hold and clock slew     -6.2 ps at FF on ``wr_apron_data[22]``, 62.0 ps at
-                                           TT on three clock pins of one leaf
 sub-pixel accuracy on random texture       62 of 64 cases within 2/64 px, the worst 3.9/64 px in
                                            x and 6.3/64 px in y (model tests)
 =========================================  ========================================================

@@ -589,6 +589,15 @@ sign-off command's. DRC is the router's count of violations left.
      - none
      - 0
      - flat SS +20.1, FF hold +8.6
+   * - release run, ``make signoff-1.2 RECORD=1`` of ``b0fe4c6`` (``release.rst``)
+     - release 1.2, both levels
+     - sign-off: partition PASS, top OPEN on its two listed rows
+     - +16.1 (top)
+     - 0
+     - +5.7 (partition)
+     - none
+     - 0
+     - flat SS +13.3, FF hold +8.7
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option from
 the whole runs of each level; it is the record that later runs are compared

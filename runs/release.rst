@@ -451,10 +451,45 @@ chains, round trip 31 cycles, grid drop 0.967% and 1.210%, and only M1 to M6
 and V1 to V5 changed by the metal build. ``make handoff-1.1`` wrote and
 checked both builds' views.
 
-Release 1.2
-===========
+Release 1.2 with the ring repair
+================================
 
-Release 1.2, the speed grade, rests on one ``make signoff-1.2 RECORD=1`` in a
+Release 1.2 now rests on one ``make signoff-1.2 RECORD=1`` in a fresh clone of
+commit ``b0fe4c6``, beside the project's usual folder so that the command
+found the locked limits and compared them (``lock`` passed at both levels),
+with an empty build folder and nothing run before it. It built release 1.0's
+layouts, the spare base and both grade levels from synthesis, ran the
+sign-off command whole on both grade levels, the grade's own checks and
+``make handoff-1.2``. It had the machine to itself, started at 23:12 UTC and
+ended after 4,519 s (1 hour 15 minutes). The grade top at this commit keeps
+25 ps of setup in hand in its repair after routing (``ring.rst``, "Setup
+margin of the speed grade's top"), and its DEF is byte-identical to the one
+that ``signoff run --only slack`` read in the development folder.
+
+The last line of each level, and the project's checks that print one::
+
+    SIGNOFF PASS drv_stripe-1500: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN drv_top-1500 (not signed off): 28 passed; open: mutants, ir; not applicable: antenna, rebuilt, faults, record
+    SS func setup worst     13.3 ps  total        0.0 ps
+    FF func hold  worst      8.7 ps  total        0.0 ps
+    clock_tree_figures: 0 failed
+    MISS  stripe: utilization at start 64.9% (target 63%) (listed in signoff/pending as grade-utilization)
+    grid-drop: PASS: top grid VDD 1.077%, VSS 1.354% against 2.0%; with the partition's 0.307% against 3.0% in all
+    window probe: PASS, 1 cycles in the read-conflict state
+    signoff-1.2: every part passed
+
+The top's open rows fail as ``signoff/pending`` says: the command's IR item
+reads 6.59% on VDD and 6.39% on VSS, and the control mutants 13 of 20 (65%,
+bar 70%). Setup at SS reads +16.1 ps at the top (-0.8 ps in the run of
+``9583f3b``) and +17.9 ps in the partition, hold at FF +8.4 ps and +5.7 ps.
+SLVT is 25.4% in the partition and 18.0% at the top, the scan shift passes
+through 4 and 18 chains, the four-state check passes, and the round trip is
+33 cycles. ``runs/signoff.csv`` holds this run's figures for both levels.
+
+Release 1.2 before the ring repair
+==================================
+
+Release 1.2, the speed grade, rested on one ``make signoff-1.2 RECORD=1`` in a
 fresh clone of commit ``7ef5096``, placed beside the project's usual folder so
 that the command found the locked limits and compared them (``lock`` passed
 at both levels). Its build folder started empty and nothing ran before it, so
