@@ -351,5 +351,8 @@ to list::
     fail pending/*: nothing fails under the pending row drv_top-1500:slack: remove the row
     figures: period_ns=0.6666 setup_slack_ns=0.016067 hold_slack_ns=0.00844
 
-The row is removed.
-
+The row is removed. The release run of ``b0fe4c6`` then built the same
+layout from a clean clone, byte for byte, and its whole sign-off of
+``drv_top-1500`` read the same +16.1 ps of setup and +8.4 ps of hold, with
+only the two rows of every top open (``release.rst``, "Release 1.2 with the
+ring repair").
