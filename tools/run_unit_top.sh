@@ -19,7 +19,7 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
-benches=${*:-"ring site_table shift_solver stripe_split out_pack"}
+benches=${*:-"ring site_table shift_solver stripe_split out_pack scan_ports"}
 mkdir -p $out
 failed=0
 
