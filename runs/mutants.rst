@@ -225,3 +225,65 @@ survivor  reading
 108       the correlation group count, reset at every line start
 109       a spacing bit that is already 1 at LANES = 1
 ========  ====================================================================
+
+Scan outputs in the RTL
+=======================
+
+The interface ("Die registration voter: interface", section "Top ports")
+ties every chain's output low in the RTL, because the chains are stitched in
+the layout. A fault that ties the top's own two outputs high instead
+(``assign scan_out[1:0] = '1;`` in ``rtl/drv_top.sv``) passed every CI step.
+None of them looks at these ports in the RTL:
+
+- The testbench holds ``scan_en`` low and does not read ``scan_out``.
+- The four-state run checks only the control outputs, and ``scan_out`` is
+  not among them.
+- The equivalence checks take the scan outputs off both sides.
+- The scan shift simulation runs on the routed netlists.
+
+In the layout, the stitch frees each ``scan_out`` pin from the tie cell that
+drives it, of either value (``free_output_port`` in ``flow/common/scan.tcl``),
+and connects the chain's last flop. So the fault shows at the RTL's ports
+only, and the routed design does not show it. This last point comes from
+reading the script. The mutated design was not laid out.
+
+The new unit bench ``tests/unit/top/tb_scan_ports.sv`` is a step of ``make
+unit-top``, and of ``make grade-unit-top`` on the grade's copy. It runs the
+whole top's RTL in three phases:
+
+1. Functional mode at the design's periods.
+2. Shift mode, with both clocks at 10 ns and ``scan_en`` high.
+3. Functional mode again, after a reset.
+
+Every input is random after each ``clk`` edge. The bench samples all 18
+``scan_out`` bits at both edges of both clocks and requires every bit to be
+0, so a 1, an X or a Z fails. It also requires a pixel ready to rise in
+functional mode, so that the samples come from a top that left reset.
+
+Runs in the simulator on copies of the sources:
+
+===================================================  ==================================
+copy                                                 result
+===================================================  ==================================
+the RTL as it is                                     PASS, 2,276 samples, a pixel ready
+                                                     high at 579 ``clk`` edges; in
+                                                     Verilator PASS at 576
+``scan_out[1:0]`` tied to ``'1`` in ``drv_top``      FAIL, 2,276 of 2,276 samples, on
+                                                     chains 0 and 1
+the partition's ``scan_out`` driven by ``scan_in``   FAIL, 2,275 of 2,276 samples, on
+                                                     chains 2 to 17
+the bench's ``rst_n`` never released                 FAIL, "no pixel ready rose in
+                                                     functional mode"
+===================================================  ==================================
+
+The first failure of each faulty design reads (path within the copy):
+
+::
+
+    ERROR: tests/unit/top/tb_scan_ports.sv:101: tb_scan_ports: functional mode, clk rising edge at 370 ps: scan_out 000000000000000011, expected all 0
+    ERROR: tests/unit/top/tb_scan_ports.sv:101: tb_scan_ports: functional mode, clk falling edge at 740 ps: scan_out 011011000111010100, expected all 0
+
+The bench is not part of the sign-off command's mutant check. That check
+draws its own mutants and runs the benches that the sign-off configuration
+names, and this bench is not among them, so the figures above do not
+change.
