@@ -21,9 +21,18 @@ module tb_scan_ports;
   logic ring_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
-  logic [3:0]            pix_valid = '0;
-  logic [3:0]            pix_ready;
-  logic [3:0][63:0]      pix_data = '0;
+  logic                  pix_test_valid = 1'b0;
+  logic                  pix_test_ready;
+  logic [63:0]           pix_test_data = '0;
+  logic                  pix_ref0_valid = 1'b0;
+  logic                  pix_ref0_ready;
+  logic [63:0]           pix_ref0_data = '0;
+  logic                  pix_ref1_valid = 1'b0;
+  logic                  pix_ref1_ready;
+  logic [63:0]           pix_ref1_data = '0;
+  logic                  pix_ref2_valid = 1'b0;
+  logic                  pix_ref2_ready;
+  logic [63:0]           pix_ref2_data = '0;
   logic                  det_valid;
   logic                  det_ready = 1'b0;
   logic [127:0]          det_data;
@@ -47,36 +56,7 @@ module tb_scan_ports;
   bit running = 1'b1;
   string mode = "functional";
 
-  drv_top dut (
-    .clk            (clk),
-    .ring_clk       (ring_clk),
-    .rst_n          (rst_n),
-    .ring_rst_n     (ring_rst_n),
-    .pix_test_valid (pix_valid[0]),
-    .pix_test_ready (pix_ready[0]),
-    .pix_test_data  (pix_data[0]),
-    .pix_ref0_valid (pix_valid[1]),
-    .pix_ref0_ready (pix_ready[1]),
-    .pix_ref0_data  (pix_data[1]),
-    .pix_ref1_valid (pix_valid[2]),
-    .pix_ref1_ready (pix_ready[2]),
-    .pix_ref1_data  (pix_data[2]),
-    .pix_ref2_valid (pix_valid[3]),
-    .pix_ref2_ready (pix_ready[3]),
-    .pix_ref2_data  (pix_data[3]),
-    .det_valid      (det_valid),
-    .det_ready      (det_ready),
-    .det_data       (det_data),
-    .shift_valid    (shift_valid),
-    .shift_data     (shift_data),
-    .ring_sdi       (ring_sdi),
-    .ring_shift     (ring_shift),
-    .ring_update    (ring_update),
-    .ring_sdo       (ring_sdo),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out)
-  );
+  drv_top dut (.*);
 
   always begin
     #(clk_half) clk = !clk;
@@ -106,17 +86,18 @@ module tb_scan_ports;
 
   always @(posedge clk) if (running) sample("clk rising edge");
   // the top left reset and took part: some pixel ready rose in functional mode
-  always @(posedge clk) if (running && !scan_en && (|pix_ready) === 1'b1) ready_cycles++;
+  always @(posedge clk) if (running && !scan_en && (pix_test_ready || pix_ref0_ready || pix_ref1_ready || pix_ref2_ready) === 1'b1) ready_cycles++;
   always @(negedge clk) if (running) sample("clk falling edge");
   always @(posedge ring_clk) if (running) sample("ring_clk rising edge");
   always @(negedge ring_clk) if (running) sample("ring_clk falling edge");
 
   // new random values on every input a quarter period after each clk edge
   task automatic randomize_inputs();
-    for (int source = 0; source < 4; source++) begin
-      pix_valid[source] = 1'($urandom);
-      pix_data[source] = {$urandom, $urandom};
-    end
+    {pix_test_valid, pix_ref0_valid, pix_ref1_valid, pix_ref2_valid} = 4'($urandom);
+    pix_test_data = {$urandom, $urandom};
+    pix_ref0_data = {$urandom, $urandom};
+    pix_ref1_data = {$urandom, $urandom};
+    pix_ref2_data = {$urandom, $urandom};
     det_ready = 1'($urandom);
     ring_sdi = 1'($urandom);
     ring_shift = 1'($urandom);
