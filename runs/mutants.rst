@@ -266,8 +266,8 @@ Runs in the simulator on copies of the sources:
 copy                                                 result
 ===================================================  ==================================
 the RTL as it is                                     PASS, 2,276 samples, a pixel ready
-                                                     high at 579 ``clk`` edges; in
-                                                     Verilator PASS at 576
+                                                     high at 574 ``clk`` edges; in
+                                                     Verilator PASS at 570
 ``scan_out[1:0]`` tied to ``'1`` in ``drv_top``      FAIL, 2,276 of 2,276 samples, on
                                                      chains 0 and 1
 the partition's ``scan_out`` driven by ``scan_in``   FAIL, 2,275 of 2,276 samples, on
@@ -280,8 +280,8 @@ The first failure of each faulty design reads (path within the copy):
 
 ::
 
-    ERROR: tests/unit/top/tb_scan_ports.sv:101: tb_scan_ports: functional mode, clk rising edge at 370 ps: scan_out 000000000000000011, expected all 0
-    ERROR: tests/unit/top/tb_scan_ports.sv:101: tb_scan_ports: functional mode, clk falling edge at 740 ps: scan_out 011011000111010100, expected all 0
+    ERROR: tests/unit/top/tb_scan_ports.sv:81: tb_scan_ports: functional mode, clk rising edge at 370 ps: scan_out 000000000000000011, expected all 0
+    ERROR: tests/unit/top/tb_scan_ports.sv:81: tb_scan_ports: functional mode, clk falling edge at 740 ps: scan_out 011000111010111100, expected all 0
 
 The bench is not part of the sign-off command's mutant check. That check
 draws its own mutants and runs the benches that the sign-off configuration
