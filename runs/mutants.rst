@@ -283,6 +283,12 @@ The first failure of each faulty design reads (path within the copy):
     ERROR: tests/unit/top/tb_scan_ports.sv:81: tb_scan_ports: functional mode, clk rising edge at 370 ps: scan_out 000000000000000011, expected all 0
     ERROR: tests/unit/top/tb_scan_ports.sv:81: tb_scan_ports: functional mode, clk falling edge at 740 ps: scan_out 011000111010111100, expected all 0
 
+No patch of another build touches either tie. Only the grade's copy runs
+the top's unit benches, so the bench runs on the frozen sources and on the
+grade's. The copies of the arbitration change and of the metal build do not
+run it. Their top file is the frozen one, and their partition keeps the
+frozen tie.
+
 The bench is not part of the sign-off command's mutant check. That check
 draws its own mutants and runs the benches that the sign-off configuration
 names, and this bench is not among them, so the figures above do not
