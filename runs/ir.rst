@@ -195,3 +195,26 @@ SIGNOFF PASS with 29 checks, its figures within 2% of the record), and
 So the command takes a partition's current only from a whole run of that
 partition, and a run of its IR item counts only beside one. The row stays,
 and so do those of the other tops.
+
+Tried again on the frozen build
+===============================
+
+The machine's notes again asked for every 'tool:' row to be tried. In a
+clean checkout of ``a0b4aa5``, after its CI run had laid out every build, the
+frozen partition ran whole (``signoff run signoff/drv_stripe.toml``, 1,416 s,
+"SIGNOFF PASS drv_stripe: 28 passed"). Then the frozen top ran whole
+(``signoff run signoff/drv_top.toml``, 1,614 s, "SIGNOFF OPEN drv_top (not
+signed off): 27 passed; open: mutants, ir"), both with version 1.6d. The
+figures that both runs share with ``signoff.csv`` are equal to the recorded
+ones: setup 30.165 ps and hold 1.429 ps in the partition, setup 26.034 ps and
+hold 10.474 ps at the top, and 616.315 mW. The IR item read:
+
+::
+
+    OPEN  ir           0 of 2 items passed, 624 s
+            fail drop/VDD: 5.9147 % (at most 2), 41.4 mV at u_stripe0 (123.453, 65.196)
+            fail drop/VSS: 5.7394 % (at most 2), 40.2 mV at u_stripe2 (418.815, 206.124)
+            note: static, with ideal supplies: VDD at the 198 points of power.sources; VSS at the 165 points of power.sources
+
+These are the same partition-centre nodes, with the repaired partition's
+146.2 mW. The row stays, with ``make grid-drop`` standing in.
